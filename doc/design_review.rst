@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported the faults they could show. The R rows come from that review and the
+S rows from a second review of the revised plan. Each finding was fixed in
+the plan, and the last column names the test or run that covers it. Test
+names are testbench runs (``test=...``), Murphi models (``bridge``, ``bank``),
+simulations and sign-off or layout checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At minimum dwell a slow beamlet stays on one word for 5 to 40 cycles,
+       one hit a cycle. With same-word hits retired one a cycle, a second
+       beamlet on the same bank filled a depth-8 queue in 8 cycles.
+     - serious
+     - A queue entry is a word with four pixel increments, and a hit on a
+       waiting word is added into its entry. A bank's load is its number of
+       distinct words.
+     - reference model high-water report, ``test=workload`` with no drop,
+       ``test=map`` with two slow beamlets on one bank
+   * - R2
+     - With bank = y[1:0] xor x[5:4] and partition = x[3:2], four beamlets at
+       (x, y + 32i) hit one bank on four words, and three quarters or more of
+       their dwells would drop.
+     - serious
+     - Partition = x[3:2] xor y[6:5] and bank = y[1:0] xor x[6:5] (later
+       Gray-coded, see S1).
+     - reference model, ``test=map`` with beamlets 32 pixels apart in x, in y
+       and on the diagonal
+   * - R3
+     - With d = 40 and the lanes invalid until cycle 1000, the dwells of
+       cycles 1000 to 1039 took positions written while the lanes were
+       invalid.
+     - serious
+     - Each lane's valid bit is delayed beside its position in a 4 x 128
+       flop array. A pair needs both valid bits, and a gap discards the open
+       dwell.
+     - ``test=delay`` with lane gaps at several delays, checked against the
+       reference model
+   * - R4
+     - A sweep spanning the tile puts about 500 dwells on a corner pixel in
+       40,000 cycles, so the saturation rule would discard dwells on the
+       required workload.
+     - moderate
+     - Saturation and off-tile discards are counted apart from drops, which
+       are only queue overflows. The turning points were first moved off the
+       tile, and S4 replaced that by keeping every dwell in the tile.
+     - reference model hit histogram, ``test=saturate`` with more than 255
+       hits on one pixel
+   * - R5
+     - The register port had a one-cycle ``cfg_ack``. Behind registered pins
+       the bridge still saw ``cfg_req`` high one cycle later and ran the
+       access again, so a delay write happened twice.
+     - serious
+     - A true four-phase port. ``cfg_ack`` stays high until ``cfg_req`` is
+       seen low.
+     - ``test=regs`` with back-to-back accesses and a write whose repeat
+       would show
+   * - R6
+     - With a toggle bridge, a core reset alone after an odd number of
+       transfers left the toggles unequal. The cfg side raised an unrequested
+       ``cfg_ack`` and the core later repeated the last access.
+     - serious
+     - Request and acknowledge are levels that return to zero. Each reset
+       clears both sides, and ``cfg_ack`` cannot rise while the core is in
+       reset (refined by S2 and S3).
+     - ``bridge``, ``test=reset_core`` and ``test=reset_cfg`` with a reset
+       in each cycle of a transfer
+   * - R7
+     - Clock gates whose enables were 0 in reset passed no edge, so from a
+       random start ``pix_valid`` or a queue entry's valid stayed high after
+       reset.
+     - serious
+     - The gate wrapper ORs the synchronized reset into each enable. The
+       minimum reset length covers the synchronizer, the gate latch and the
+       deepest gated pipeline.
+     - gate-level runs from random starts, the four-state reset simulation,
+       ``test=reset_core`` checking ``pix_valid`` low after reset
+   * - R8
+     - Registering ``scan_en`` and ``test_mode`` like other inputs shifted
+       one bit late and put ``test_mode`` in a chain.
+     - moderate
+     - Clocks, resets, ``scan_en`` and ``test_mode`` are not registered.
+     - scan shift simulation through each chain
+   * - R9
+     - With origin_x = 1000, pos_x = 999 and pixel_shift = 9, a 16-bit
+       difference gave 65535 >> 9 = 127 and put the dwell in column 127.
+     - moderate
+     - A 17-bit signed difference with an arithmetic shift. Negative results
+       are off the tile.
+     - ``test=map`` at origin - 1 and origin + (128 << shift) for each shift
+   * - R10
+     - An 80 x 173 um partition holds 5,618 um2 of macros and about
+       2,950 um2 of cells. That is 62% counted with the macros and 36% of the
+       free area, never the required 54%.
+     - serious
+     - Utilization is cell area over the core less macros and halos, and the
+       logic strip is sized from the first synthesis.
+     - utilization script on the placed partition
+   * - R11
+     - A 22 um normalizer column less its tables left about 2,000 um2 for
+       four multipliers of 330 to 460 um2 and their registers, 73 to 100%
+       full before timing repair.
+     - moderate
+     - A column of about 40 um. The multiplier forms the full product, since
+       the specified rounding needs every bit's carry.
+     - utilization script and congestion of the top placement in the column
+   * - R12
+     - Scaled from measured drops, the top at about 2.2 W/mm2 with point
+       feeds reads about 3.7%, over its 2% share, while a partition fed over
+       its pins drops about 0.2%.
+     - moderate
+     - 0.5% for a partition and 2.5% for the top, with each bump a pad-sized
+       group of feed points.
+     - ``signoff run`` ir check at both levels
+   * - R13
+     - A 50 ps macro clock offset sized at SS is about 27 ps at FF. With the
+       B stepping's 10 ps uncertainty that leaves about 1 ps of hold on the
+       macro inputs.
+     - moderate
+     - The early macro branch is sized at the fast corner, at least 65 ps
+       there.
+     - hold at FF at both levels, hold-buffer area script
+   * - S1
+     - With partition = x[3:2] xor y[6:5], the last word of row 63 and the
+       first of row 64 (and again rows 127 and 0) fall in one bank of one
+       partition on consecutive readout cycles, so a single-port macro needs
+       two accesses in one cycle. The names table and the readout sequencer
+       also left out the xor and would have sent requests to the wrong
+       partition.
+     - serious
+     - The partition map uses the Gray code of y[6:5], so consecutive raster
+       words never share a partition. The sequencer uses the same map
+       function as the hit path.
+     - reference model self-check on consecutive words, ``test=readout``
+   * - S2
+     - The reset of one domain reached the other as an asynchronously
+       asserted reset that drove synchronous resets there, so flops of the
+       running domain could go metastable.
+     - serious
+     - The other domain's reset enters through a plain two-flop
+       synchronizer.
+     - ``bridge``, ``test=reset_cfg``, ``test=reset_core``, crossings check
+   * - S3
+     - After a core reset the cfg side could not tell an access that the core
+       had completed from one still waiting, so it could lose or repeat it.
+     - serious
+     - ``cfg_ack`` once high is cleared only by ``cfg_req`` low or
+       ``rst_cfg_n``. An unacknowledged request is reissued after the core
+       reset, and the core ignores a request level until it has seen it low.
+     - ``bridge``, ``test=reset_core``
+   * - S4
+     - The queue-depth run had no readout and discarded its dwells off the
+       tile, so it loaded the banks less than the requirement does.
+     - moderate
+     - The workload keeps every dwell in the tile and runs readouts during
+       the trajectory at varied start times. ``QUEUE_DEPTH`` is set from the
+       worst of those runs.
+     - reference model, ``test=workload``

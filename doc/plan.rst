@@ -1,0 +1,690 @@
+Pyrrhotite-SIB plan
+===================
+
+Pyrrhotite-SIB is the sparse-scan image accumulator of our multi-beam SEM
+inspection processor, and the processor holds 16 of them. Each block serves
+four beamlets that sweep interleaved Lissajous paths over one 128 x 128 pixel
+tile. It integrates each beamlet's detector samples into dwells, adds each
+dwell into its pixel, and on command streams the tile east, normalized by the
+hit count of each pixel. The block is built in ASAP7 for 1.05 GHz at SS,
+0.63 V and 100 C, with about 108,000 placed cells and 22 SRAM macros.
+
+The block is one top level, ``sib_top``, with four copies of one hardened bank
+partition, ``sib_part`` (``u_part0`` to ``u_part3``). What is seen at the
+ports and registers is specified in the interface document. This plan
+describes how the block is built and derives its sizes and margins. Figures
+that depend on the first synthesis or on the reference model are marked
+*[to be filled]* with the formula that gives them.
+
+Block overview
+--------------
+
+::
+
+                  north strip: slot bus, read requests, scan
+         +-------+  +------+    +------+    +------+    +------+  +------------+
+    lane | front |  | part |    | part |    | part |    | part |  | normalizer |  pix
+    ---> | end   |  | 0    | ch | 1    | ch | 2    | ch | 3    |  | and tables | --->
+         +-------+  +------+    +------+    +------+    +------+  +------------+
+                  south strip: read return, partition status
+
+Data moves from west to east. The front end registers the four lanes, delays
+the positions to match the detector latency, integrates samples into dwells
+and maps each dwell to a pixel. A crossbar merges dwells that hit the same
+pixel in one cycle and broadcasts up to four hits a cycle along the north
+strip. Each partition takes the hits addressed to it into one reorder queue
+per bank, and each bank adds them into its single-port macro with a
+read-modify-write pipeline. For a readout, a sequencer in the front end sends
+one word request a cycle along the same strip. The addressed bank reads and
+clears the word, and the word returns east along the south strip to the
+normalizer, which divides each pixel's sum by its count and drives the tile
+stream. The register port and the control registers sit at the north end of
+the front end.
+
+Data flow and pipeline
+----------------------
+
+Hit path
+~~~~~~~~
+
+The hit path has no backpressure. Each stage takes a new input every cycle,
+and a bank queue absorbs the bursts. The edges below are counted from the
+lane port register and are the plan for the RTL. The RTL sets the final
+depth, and the reference model follows it.
+
+=========  ===============================================================
+Edge       Stage
+=========  ===============================================================
+0          lane port registers (valid, samples, position)
+1          delay line write and read, or the bypass register for d = 0,
+           with the samples and valid bits held alongside
+2          usable check and integrator add, dwell closes
+3          dwell value shift and clamp, pixel subtraction and shift,
+           off-tile and not-ready checks
+4          crossbar compares of the four pixels
+5          merged slots in the slot bus register
+6 + k      slots in the input register of partition k
+7 + k on   queue insertion, then issue, read and write in the bank
+=========  ===============================================================
+
+The readout rules of the interface document assume at least three registers
+between the lane port register and the slot bus register, which this plan
+has.
+
+Readout path
+~~~~~~~~~~~~
+
+The readout path is fixed, because the stitcher expects the first word within
+14 cycles of the start. Edge 0 is the edge at which the port register
+captures ``ctl_readout_start``. The request path to partition k has k channel
+registers and the return path 3 - k, so all partitions have the same round
+trip.
+
+=========  ===============================================================
+Edge       Event
+=========  ===============================================================
+0          ``ctl_readout_start`` in its port register
+1          sequencer issues word 0
+2 + k      request in the input register of partition k
+3 + k      bank starts no accumulate read
+4 + k      bank R slot, reads the word
+5 + k      bank W slot writes zero, read data registered at the
+           partition edge
+8          word at the normalizer input, count addresses the tables
+9          table data out, sum held
+10, 11     multiplier stages
+12         ``pix_data`` register, first word visible
+=========  ===============================================================
+
+The plan is 12 cycles against a limit of 14. Word w follows w cycles after
+word 0, so a tile takes 4,096 cycles with no gap.
+
+Partition timing contract
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition sees the readout relative to its input register. A read
+request captured there at edge T for bank b and word a is served as follows.
+
+* R of word a at T + 2, W of zero to word a at T + 3.
+* ``read_data`` and ``read_valid`` registered at the partition edge at T + 3.
+* No accumulate R at T + 1 or T + 3, and no forwarded W-only access at T + 2
+  or T + 3, so no accumulate access can collide with the two readout slots.
+
+At the top T = 2 + k, so the word leaves partition k at 5 + k and reaches the
+normalizer input at edge 8 after 3 - k return registers. With the Gray-coded
+map a partition receives a request at most every other cycle, and the same
+bank at most every other cycle too (the reference model checks this over the
+whole raster order). The partition must still be correct for requests to
+different banks in consecutive cycles, since nothing at its ports prevents
+them.
+
+A slot captured by the partition input register at edge T is in its queue,
+merged or dropped from edge T + 1 on. The partition RTL chooses its internal
+depth and the reference model mirrors it.
+
+Units
+-----
+
+Front end
+~~~~~~~~~
+
+Each lane registers its inputs at the west pins. The positions of lanes 0 and
+1 go into one ``fakeregfile_128x64`` and those of lanes 2 and 3 into the
+other. Both are written every cycle at a common write pointer. The macros
+hold positions only, so each lane's valid bit is delayed beside them in a
+4 x 128 flop array with the same pointers. A delay d of 1 to 127 is a RAM
+residency. For d = 0 a register bypass is used, because a circular buffer of
+128 entries cannot read the entry that it writes in the same cycle. The
+samples take a fixed register delay that matches the bypass, so the pairing
+is the same at all delays.
+
+The integrator keeps one open dwell per lane, a sample count and an 18-bit
+sum. With an odd N a pair can close one dwell with its earlier sample and open
+the next with its later one, so a lane closes at most one dwell a cycle. The
+dwell keeps the delayed position of its first sample. After the value shift
+and clamp, the pixel is computed with a 17-bit signed subtraction and an
+arithmetic shift, and dwells off the tile or before ``ctl_ready`` are counted
+and discarded here. A restart of the delay line (after reset or a DELAY write)
+masks the pairs until d positions have been written.
+
+Crossbar
+~~~~~~~~
+
+Six comparators find lanes whose dwells hit the same pixel in one cycle. The
+values and counts of such lanes are summed into the lowest lane's slot (value
+18 bits, count 3 bits) and the other slots are cleared, so no two slots of a
+cycle hold the same pixel. Each slot is 36 bits, from the top bit down:
+
+=============  ======  ===========================================
+Field          Bits    Content
+=============  ======  ===========================================
+valid          35      slot holds a hit
+partition      34:33   p of the map
+bank           32:31   b of the map
+word           30:23   word address a
+pixel          22:21   pixel in word j
+value          20:3    sum of the merged dwell values
+count          2:0     number of merged dwells, 1 to 4
+=============  ======  ===========================================
+
+Slot i sits at bits [36i+35:36i] of the 144-bit slot bus. The bus is
+broadcast east along the north strip, and partition k sees it after k channel
+registers. Each partition takes the slots whose partition field equals its
+``part_id``.
+
+The pixel map is given in the interface document, and the readout sequencer
+uses the same function as the hit path. The Gray code in the partition keeps
+two consecutive raster words out of one partition. With y[6:5] itself in place
+of gy, the last word of row 63 and the first word of row 64 fell in one bank
+of one partition on consecutive cycles, which a single-port macro cannot
+serve.
+
+Bank partition
+~~~~~~~~~~~~~~
+
+Inputs enter on the north edge and outputs leave on the south edge. All
+ports are registered inside the partition edge.
+
+==================  ====  =====  ==================================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ==================================================
+``clk_core``        in    1      clock
+``rst_core``        in    1      synchronous reset, asserted high, a registered
+                                 copy of the top's synchronized core reset
+``test_mode``       in    1      shift mode
+``scan_en``         in    1      scan enable
+``scan_in``         in    4      chains
+``scan_out``        out   4      chains, tied to 0 in the RTL
+``part_id``         in    2      partition index, tied at the top
+``slot_bus``        in    144    crossbar slots
+``read_request``    in    13     {valid[12], partition[11:10], bank[9:8],
+                                 word[7:0]}
+``read_data``       out   128    returned word
+``read_valid``      out   1      ``read_data`` valid
+``drop_count``      out   5      dwells dropped for a full queue this cycle
+``saturate_count``  out   12     dwells discarded by count saturation this cycle
+``ready``           out   1      clear after reset finished
+==================  ====  =====  ==================================================
+
+A word of a bank is 128 bits. Pixel j sits at [32j+31:32j] as a 24-bit sum in
+[32j+31:32j+8] and an 8-bit count in [32j+7:32j].
+
+**Queue.** Each bank has a circular queue of ``QUEUE_DEPTH`` entries, issued
+oldest first. An entry holds a word address, four pixel increments (24-bit sum
+and 8-bit count each, 136 bits in all) and a valid bit. The slots of one
+cycle for bank b are taken in slot order 0 to 3, and each follows the first
+rule that applies:
+
+1. If a waiting entry holds the slot's word and its count for the slot's
+   pixel plus the slot's count stays at or below 255, the slot is added into
+   the youngest such entry. A waiting entry is valid and neither issued nor
+   being issued in this cycle.
+2. If a lower slot of the same cycle with the same word took a new entry, the
+   slot joins that entry.
+3. If an entry was free at the start of the cycle, after those already taken
+   in this cycle, the slot takes a new entry at the tail. An entry freed by an
+   issue in this cycle can be reused only in the next.
+4. Otherwise the slot is dropped and ``drop_count`` grows by its count.
+
+The crossbar has merged equal pixels, so no pixel field takes two adds in one
+cycle. A beamlet that stays on one word for many cycles costs one entry for
+its whole stay, so the load on a bank is the number of distinct words that
+reach it.
+
+**Read-modify-write pipeline.** Each bank owns one ``fakeram_256x128``, a
+single-port macro with registered read data. An entry issued at edge t reads
+its word in the R slot at t and writes it back in the W slot at t + 1. A bank
+makes at most one access at an edge. The accumulate path takes one
+cycle, from the macro's read data through the forward select, four 24-bit
+adds and the count check to ``wd_in``. For each pixel the new count is the old
+count plus the increment. If it would pass 255 the pixel keeps its old sum and
+count and ``saturate_count`` grows by the increment's count. Otherwise the sum
+and count take the new values. Because a count never passes 255, a sum
+cannot pass 255 x 65535, which fits in 24 bits.
+
+**Forwarding.** A forward register holds the word address and data of the
+last write to the macro, both accumulate writes and readout clears. When the
+head entry's word equals the word written at t + 1, the entry is issued as a
+W-only access at t + 2 that takes the forward register in place of read data.
+A run of entries for one word then costs one cycle each. The readout's R slot
+ends any forwarding on its word, and its zero write becomes the new forward
+value, so an accumulate right after a clear starts from zero.
+
+**Readout slots.** The bank reserves its slots by the partition timing
+contract above. A bank serves a readout in 2 of every 4 cycles while its rows
+stream and accumulates in the others. A hit on a word being read falls in
+exactly one of the outgoing tile and the next, decided by its queue position.
+
+**Clear after reset.** When ``rst_core`` falls, each bank writes zero to
+words 0 to 255, one per cycle, and ``ready`` rises when all four are done. No
+slot or read request is sent before that, because the top discards dwells
+and ignores readout starts while ``ctl_ready`` is low.
+
+**Status.** ``drop_count``, ``saturate_count`` and ``ready`` are registered at
+the partition edge. ``drop_count`` needs 5 bits for up to 16 dwells, four
+slots of up to four merged dwells. ``saturate_count`` needs 12 bits because
+four banks can each discard four pixel increments of up to 255 dwells in one
+cycle (4 x 4 x 255 = 4,080).
+
+Readout sequencer and return bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted start makes the sequencer issue words 0 to 4095 in raster order,
+one per cycle from edge 1. Each request carries the partition, bank and word
+of the map, and travels east on the north strip through one register per
+channel. The return is one 128-bit bus along the south strip. The register in
+the channel east of partition k takes either the word from the west or the
+word of partition k. Only one partition returns in a cycle, since each word
+reaches the same register at the same edge whichever partition it came from.
+The valid bit travels with the word and selects the source.
+
+``ctl_readout_busy`` rises at edge 1 and falls when the last word leaves, at
+edge 12 + 4096. A start captured while it is high, or while ``ctl_ready`` is
+low, is ignored.
+
+Normalizer
+~~~~~~~~~~
+
+Four ``fakeram7_256x32`` tables hold the reciprocals, one per pixel lane, all
+written with the same values. The count of each pixel addresses its table at
+edge 8, the sum is held while the table reads, and a two-stage multiplier
+forms the full 24 x 32 bit product. The rounded and clamped result of the
+interface document is loaded into the ``pix_data`` register at edge 12. The
+bits of the product
+below 2^31 matter only through their carry, but they do change the result
+near the rounding point, so none are dropped. ``pix_data`` is loaded with 0
+when no word is valid.
+
+The tables are single-port, so a register access to them starts only while
+no readout runs. An access that starts in the cycle a readout is accepted
+ends long before the first look-up at edge 9.
+
+Register port and bridge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port is a four-phase handshake in ``clk_cfg``. All registers and counters
+live in ``clk_core``, so each access crosses between the clocks. The cfg side
+holds the access fields in registers and raises a request level, which reaches
+the core through a two-flop synchronizer. The core side performs the access
+once, holds the read data and raises an acknowledge level, which returns
+through a two-flop synchronizer. Both levels return to zero, so all-zero is
+idle on both sides, and the cfg side takes a new request only when its request
+level and the acknowledge level it sees are both low. The fields and the read
+data are held while the other side samples them, and are timed with a bound of
+one ``clk_core`` period.
+
+The reset rules need the most care.
+
+* Each domain's reset is synchronized in that domain by a reset synchronizer
+  with asynchronous assertion and synchronous release. The other domain's
+  reset reaches it only through a plain two-flop synchronizer, so a domain
+  that keeps running sees a clean synchronous reset and its flops cannot go
+  metastable.
+* ``rst_cfg_n`` alone clears the cfg side. The core side, on the
+  synchronized cfg reset, clears its acknowledge level and cancels an access
+  it has not performed.
+* ``rst_core_n`` alone clears the core. A ``cfg_ack`` already high stays high
+  until ``cfg_req`` is seen low, because only ``cfg_req`` low or the cfg
+  reset clear it. While the cfg side sees the core reset it lowers its
+  request level, and it raises it again when the reset ends, so an
+  unacknowledged access is performed after the reset. If the core had
+  performed it just before the reset, the reset has cleared its effect, so
+  it takes effect once in the state after the reset.
+* After a core reset the core side ignores a request level until it has seen
+  it low once, so a request from before the reset is not taken twice.
+* The core side's read-data register has no reset and no clock gate. A read
+  acknowledged across the start of a core reset then still returns stable
+  data.
+
+Both the bridge and the bank pipeline are model-checked in Murphi (models
+``bridge`` and ``bank``). What the models leave out and what they found is
+*[to be filled from the model runs]*.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_cfg_n`` are asserted low and asynchronously. Each
+enters a ``sib_reset_sync`` in its clock (two ``DFFASRHQNx1`` cells),
+whose output drives the synchronous resets of that domain. The core's
+synchronized reset is registered once more and sent to the partitions as
+``rst_core``. Each synchronized reset also enters the other domain through a
+``sib_sync``. ``test_mode`` forces both synchronized resets inactive.
+
+Every functional flop has a synchronous reset or none, because ASAP7 has no
+scan flop with an asynchronous reset. Only the reset synchronizers use
+asynchronous flops, and they stay out of the scan chains.
+
+Each reset must be low for at least 32 ns. The interface document derives
+this from the steps the reset has to finish: the synchronizers in both
+clocks, a clock-gate latch, the deepest gated pipeline and the other domain's
+detection of the reset. The core side's part assumes that each core flop
+reaches its reset value within 12 core edges of the synchronized reset. The
+RTL must keep to that, including the registered copy into the partitions.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates sit behind the ``sib_clock_gate`` wrapper, an
+``ICGx1_ASAP7_75t_R`` whose enable is the functional enable OR the
+synchronized reset and whose test enable is ``test_mode``. We gate each
+queue entry (open when the entry is written), each bank pipeline (open while
+an access is in flight), the readout path and the normalizer.
+
+The reset term in the enable lets the gated flops see clock edges during
+reset, so synchronous resets act. Note that a gated flop whose data input is
+not its own output also loads during reset. Such a flop needs a reset value,
+or must stay off the gate if it has to keep its value through a reset, as the
+bridge's read data does.
+
+Scan
+~~~~
+
+The design is full scan. Flops are swapped for scan flops and stitched by
+location in the flow, four chains at the top and four in each partition,
+20 in all. The top's ``clk_cfg`` flops take chain 3 alone, so no chain
+passes between the two clocks. No chain ends on the first stage of a
+synchronizer. In the shift mode both clocks run at 10 ns, ``test_mode`` holds
+the synchronized resets inactive and opens the clock gates, and ``scan_en``
+goes to the scan flops without a register and is timed to reach them within
+7 ns. The chain length is the flop count of a level divided by four
+*[to be filled from the first synthesis]*.
+
+Memories
+--------
+
+======================  =============  =====  =======================  ================  ===
+Macro                   Size (um)      Count  Where                    Use               mW
+======================  =============  =====  =======================  ================  ===
+``fakeram_256x128``     16.72 x 84.00  16     4 in each partition      pixel banks       6
+``fakeregfile_128x64``  8.36 x 33.60   2      front end                position delay    3
+``fakeram7_256x32``     8.36 x 42.00   4      normalizer               reciprocal table  2
+======================  =============  =====  =======================  ================  ===
+
+The power figures are the specification's estimates per macro, 110 mW in all.
+Each macro sits behind a wrapper (``sib_bank_ram``, ``sib_delay_ram``,
+``sib_recip_ram``) with a behavioural model whose ports match the LEF. The kit
+ships no model with the right ports for ``fakeregfile_128x64``, so we write
+one. The kit's ``fakeram`` model ORs a write into the old data, and ours
+writes it. The models give registered read data, and a read during a write
+returns the old data. The macros have a typical view only, so timing figures
+through them are estimates and carry a 10% derate.
+
+All three macros have their signal pins on M4 along one long edge and
+obstruct M1 to M4, so M5 and M6 pass over them. Their supply pins are M4
+stripes across the macro.
+
+Throughput and queue sizing
+---------------------------
+
+At minimum dwell (N = 2) each lane closes one dwell a cycle, so four dwells a
+cycle reach the crossbar before merging. A bank retires one word every two
+cycles whatever the number of hits in it, and one a cycle in a run of
+forwarded entries. The 16 banks can therefore retire 8 words a cycle against
+at most 4 arriving, if the hits spread evenly.
+
+The hits do not spread evenly, so the map and the queue carry the load. A
+beamlet moving along x at v pixels a cycle changes word every 4 / v cycles and
+changes partition with every word, so alone it brings any one bank far less
+than the bank's rate. Beamlets that share a bank on different words add up.
+The map puts beamlets a quarter tile apart in x, in y or on the diagonal into
+different banks, and the queue covers the overlaps that remain.
+
+A readout takes 2 of every 4 slots of a bank while that bank's rows stream, and
+512 of its 4,096 cycles over a whole tile, 12.5%. Readouts run during the
+trajectory in the sizing runs, so their load is counted.
+
+The reference model generates the 40,000-cycle four-beamlet Lissajous
+trajectory at minimum dwell, and runs the same map, merge, queue and slot
+rules, with readouts started during the trajectory at varied times. It reports
+each bank's entry high-water mark and the smallest depth with no drop over all
+runs.
+
+The trajectory keeps its dwells in the tile, so that all of them load the
+banks. A sine sweep dwells longest at its turning points, and over 40,000
+cycles a corner pixel collects about 500 dwells. The readouts during the run
+clear the tile, so what matters is the largest count a pixel reaches between
+two clears, which the model's hit histogram gives *[to be filled]*. A pixel
+that passes 255 would discard dwells as saturated, not dropped, and those
+dwells still pass through the queues.
+
+* Worst high-water mark over the runs: *[to be filled from the reference
+  model]* entries.
+* Smallest depth with no drop: *[to be filled from the reference model]*.
+* ``QUEUE_DEPTH``: *[to be filled]*, at least the depth above and within 4 to
+  16, chosen as below.
+
+Sizes
+-----
+
+The specification's estimate is 23,000 cells per partition and 16,000 at the
+top, 108,000 in all. ``QUEUE_DEPTH`` moves the size most. Each bank queue
+holds 137 flops per entry, so the queues of a partition hold
+4 x 137 x ``QUEUE_DEPTH`` flops, 4,384 at a depth of 8, before the adders and
+comparators that serve each entry. At the first synthesis we count the cells
+and set ``QUEUE_DEPTH`` within 4 to 16 to come nearest 23,000 per partition,
+never below the smallest depth with no drop.
+
+===========================  ===========================================  ================
+Figure                       Formula                                      Value
+===========================  ===========================================  ================
+partition cells              synthesis                                    *[to be filled]*
+partition cell area A_p      synthesis, taps included                     *[to be filled]*
+top cells                    synthesis                                    *[to be filled]*
+top cell area A_t            synthesis                                    *[to be filled]*
+logic strip width W_s        A_p / (0.54 x 172.8 um)                      *[to be filled]*
+partition width W_p          W_s + 2 x (16.72 um + h), h = 2 um halo      *[to be filled]*
+die width                    30 + 4 W_p + 3 x 12 + 40 um                  *[to be filled]*
+die height                   172.8 + 2 x 12 um, plus the core margins     about 200 um
+===========================  ===========================================  ================
+
+The first estimate of W_s, 32 to 42 um, corresponds to 2,950 to 3,900 um2 of
+cells per partition. It gives W_p of 69 to 79 um and a die 382 to 423 um
+wide.
+
+Floorplan
+---------
+
+Outline and columns
+~~~~~~~~~~~~~~~~~~~
+
+The die is a rectangle about 400 x 200 um, twice as wide as tall. From west
+to east it holds the front end column (about 30 um), the four partitions in
+one row with a 12 um channel between neighbours, and the normalizer column
+(about 40 um). A 12 um strip runs along the north edge and another along the
+south edge, above and below the partitions. The partitions are 172.8 um tall
+(640 rows of 0.27 um).
+
+The front end column holds the lane port registers, the two delay-line macros
+beside the lane pins, the integrators, the pixel map, the crossbar, the
+readout sequencer and, at its north end, the register port, the bridge and
+the control registers. The macros are mirrored so that their pins face east
+into the column's logic. The one for lanes 0 and 1 sits in the north half
+next to those pins, and the one for lanes 2 and 3 in the south half.
+
+The normalizer column holds the four tables stacked along the east edge
+(4 x 42.0 = 168 um), pins facing west into the logic, which holds the last
+return register, the multipliers and the ``pix_`` registers. The ``pix_``
+pins reach the registers on M6 over the tables.
+
+Each channel holds the registers of the buses that cross it. The slot bus
+and request registers sit at its north end and the return and status
+registers at its south end, so a bus leaves its strip only for the height of
+a register row.
+
+Strips and channels
+~~~~~~~~~~~~~~~~~~~
+
+Top routing uses M1 to M7, and M7 is vertical. The partitions block M1 to M6,
+so no horizontal top net can cross a partition, and the east-west buses run
+in the strips on M4 and M6. The track count of a 12 um strip follows from the
+routing pitches of the technology LEF.
+
+=====  ==========  ==========  ================
+Layer  Direction   Pitch (um)  Tracks in 12 um
+=====  ==========  ==========  ================
+M4     horizontal  0.048       250
+M6     horizontal  0.064       187
+Total                          437
+=====  ==========  ==========  ================
+
+The busiest section of the north strip lies west of ``u_part0``. It carries
+the slot bus (144), the read request (13), the partitions' scan inputs and
+outputs (32), ``scan_en``, ``test_mode`` and ``rst_core`` (3), 192 nets or
+44% of the tracks. The south strip carries the return bus (128 and the valid
+bit) east and the status of the partitions (18 bits each) west to the
+counters. Its busiest section, over ``u_part0``, holds 129 + 4 x 18 = 201
+nets, 46%. The status bits pass one register per channel like the buses.
+The top's supply straps in the strips take a share of these tracks,
+*[to be filled from the grid design]*. M2 is left to the cells.
+
+The channels are 12 um wide, the specification's maximum. Each holds about 157
+register bits at the north end and 129 at the south end, with the return
+merge and the status registers. Their cell area is *[to be filled from the
+first synthesis]*.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The four macros of a partition stand in two columns of two, along its west and
+east edges, flush with its north and south core edges. The 84.0 um macros
+leave 4.8 um between the two of a column. The east column is placed R0 and the
+west column mirrored (MY), so the pins of all four macros face a central logic
+strip, and each bank's pipeline sits beside the pins of its macro. The strip
+width W_s is set from the first synthesis as above. Partition utilization is
+cell area, taps included and fill excluded, over the core area less the macros
+and their halos, and its target is 54%.
+
+The partition's inputs are on its north edge and its outputs on its south
+edge, on M3 and M5 over the logic strip, with the clock pin at the middle of
+the north edge. That puts 171 pins on the north edge (slot bus, request,
+scan, test and reset pins, ``part_id`` and the clock) and 147 on the south
+edge. At W_s = 32 um these fit on the two layers at a pin pitch of about
+0.37 um on each. The supply pins are on M6.
+
+Pins of the top
+~~~~~~~~~~~~~~~
+
+=====  ==================================================  =====  ======
+Edge   Pins                                                Count  Layers
+=====  ==================================================  =====  ======
+west   ``lane_``, lanes 0 and 1 north, 2 and 3 south       228    M4, M6
+east   ``pix_``                                            66     M6
+north  ``cfg_``, ``ctl_``, ``scan_``, ``test_mode``,       127    M5, M7
+       resets and ``clk_cfg``, above the front end
+north  ``clk_core``, near the middle                       1      M7
+=====  ==================================================  =====  ======
+
+Clocking
+--------
+
+``clk_core`` enters on the north edge near the middle. A trunk along the north
+strip feeds the front end, a branch down each channel for its registers, the
+clock pin of each partition and the normalizer column. The top tree counts
+each partition's insertion delay from its timing view, so that the channel
+registers and the partition port registers on either side of a boundary are
+balanced. The port registers of each interface are fed from one branch, to
+hold their skew within the sign-off limit. ``clk_cfg`` clocks only the cfg
+side of the bridge and its synchronizers, next to its pin.
+
+Inside a partition the four macro clock pins are on an early branch taken off
+near the partition clock pin, ahead of the register tree. The offset between
+the two must be at least 65 ps at the fast corner. The reason is hold at the
+macro inputs, which is 50 ps in the macro's model. With the B stepping's
+10 ps hold uncertainty, data from a bank register must not change until 60 ps
+after the macro's clock edge, and the offset alone covers that before the
+register's clock-to-output is counted.
+A register's clock-to-output at FF adds at least 34 ps, which covers the 5%
+OCV on the two branches below their common point. We size the branch at the
+fast corner because buffer delays in this kit are about twice as long at SS as
+at FF, so the same branch gives about 130 ps at SS. Sizing it at SS to 50 ps
+would leave about 27 ps at FF and little hold margin on the macro inputs
+after the B stepping.
+
+The offset costs setup only on paths from registers into the macros, which
+keep about 650 ps. The accumulate loop starts and ends at the macro clock pin
+and sees none of it, and paths from the macros into registers gain it.
+
+Power grid and IR drop
+----------------------
+
+Each partition has M1 and M2 followpins and straps on M5 and M6. The M5 straps
+also run over the macros to reach their M4 supply stripes. The partition's
+supply pins are on M6. The top adds M7 straps over the whole die, joined to
+the partitions' M6 pins and to the top's cells, and an M8 and M9 mesh fed at
+points on M9 in a regular grid that stands for the bumps. Each bump is a
+pad-sized group of feed points rather than one point.
+
+The static drop limit is 3% per rail, 21 mV of the 0.70 V supply at the
+typical corner. Drops of the two levels add, so we split it 0.5% (3.5 mV)
+inside a partition, which is fed over its M6 pins, and 2.5% (17.5 mV) at the
+top. The top takes the larger share because its current crosses the whole mesh
+from the feed points, while a partition's only crosses its straps.
+
+===========  =================  ======================  =======================
+Level        Macro power        Logic power             Drop limit
+===========  =================  ======================  =======================
+partition    24 mW              *[to be filled]*        0.5%, 3.5 mV
+top          14 mW              *[to be filled]*        2.5%, 17.5 mV
+===========  =================  ======================  =======================
+
+The logic power comes from the workload run. The strap widths and the feed
+pitch are set from the first drop analysis *[to be filled]*.
+
+Timing budgets
+--------------
+
+The clock is 952 ps with 30 ps setup and 5 ps hold uncertainty, 5% OCV on
+cells and nets and 10% on the macros.
+
+======================================  ================================================
+Path                                    Budget
+======================================  ================================================
+accumulate loop (macro to macro)        952 - 240 clock to read data (218 x 1.1)
+                                        - 55 setup (50 x 1.1) - 30 = 627 ps, of which
+                                        about 600 ps for the forward select, adds,
+                                        count check and write-data select
+register to macro                       about 650 ps after the 130 ps macro offset
+partition input and output              55% of the period, 524 ps, outside on each
+                                        side, 398 ps inside less setup
+``lane_`` and ``ctl_`` inputs           380 ps outside, 542 ps to the port register
+``pix_`` and ``ctl_`` outputs           430 ps outside, 492 ps from the port register
+``cfg_`` inputs and outputs             2.0 ns outside of 4.0 ns
+``scan_``                               3.0 ns outside of 10 ns, ``scan_en`` 7 ns
+bridge crossings                        one ``clk_core`` period, no hold check
+======================================  ================================================
+
+The accumulate loop is the critical path of the design. If it took two
+cycles, each write would no longer follow its read and the bank would lose a
+third of its rate. Inside a partition the inputs and outputs are registered at
+its edge, so the 55% outside leaves room for a channel register and its wire.
+The crossbar merge and the multiplier come next, and both are pipelined as
+above. SLVT cells, at most 28% of the cells, go first to the accumulate loop.
+
+ECO readiness
+-------------
+
+The B stepping raises hold uncertainty to 10 ps and tightens the maximum data
+transition to 110 ps, with the clock tree, macros, pins and outline frozen,
+and at most 4% of the standard cells moved per level. That is about 920 cells
+in a partition and 640 at the top at the planned counts. The base is built
+with data slew repaired to about 100 ps and with free sites spread through
+the core at 54% utilization, so that hold and slew fixes can go in place. The
+early macro branch already covers macro hold at 10 ps uncertainty, so the
+ECO's hold fixes fall on register paths. The ECO is a script on the frozen
+database, and each ECO netlist is proved equivalent to the frozen RTL.
+
+Verification
+------------
+
+The specification and the reference model come before the RTL. The reference
+model generates the trajectory and the expected results, and the self-checking
+testbench is written from the interface document. Its runs are
+``test=workload`` (the sustained trajectory with readouts, which gives the
+throughput figures and the activity for power), ``test=map``,
+``test=delay``, ``test=dwell``, ``test=saturate``, ``test=regs``,
+``test=readout``, ``test=reset_core``, ``test=reset_cfg`` and
+``test=reset_both``. The Murphi models ``bridge`` and ``bank`` check the
+register port across independent resets and the bank pipeline with its
+forwarding, read and clear and readout slots. Short scripts of the project
+check utilization, channel width, SLVT share and hold-buffer area on the
+layout, and run the scan shift and the four-state reset simulations.

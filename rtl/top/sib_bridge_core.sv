@@ -1,0 +1,68 @@
+// Register port, clk_core side of the bridge. A request level seen high
+// starts one access, and its completion raises the acknowledge level until
+// the request level is seen low. After a reset of either domain the request
+// level must be seen low once before an access can start, so a request from
+// before the reset is never taken for a new one.
+module sib_bridge_core (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        cfg_reset,
+  input  logic        request_level,
+  input  logic        access_done,
+  output logic        access_start,
+  output logic        access_cancel,
+  output logic        ack_level
+);
+
+  logic request_seen;
+  logic cfg_reset_seen;
+  logic clear;
+  logic seen_low;
+  logic pending;
+
+  // Crossings from clk_cfg
+  sib_sync u_request_sync (
+    .clk(clk),
+    .data_in(request_level),
+    .data_out(request_seen)
+  );
+
+  sib_sync u_cfg_reset_sync (
+    .clk(clk),
+    .data_in(cfg_reset),
+    .data_out(cfg_reset_seen)
+  );
+
+  assign clear = reset || cfg_reset_seen;
+
+  // Access control
+  assign access_start = request_seen && seen_low && !ack_level && !pending && !clear;
+  assign access_cancel = pending && (cfg_reset_seen || !request_seen);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      seen_low <= 1'b0;
+    end else if (!request_seen) begin
+      seen_low <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear || !request_seen) begin
+      pending <= 1'b0;
+    end else if (access_start) begin
+      pending <= 1'b1;
+    end else if (access_done) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear || !request_seen) begin
+      ack_level <= 1'b0;
+    end else if (pending && access_done) begin
+      ack_level <= 1'b1;
+    end
+  end
+
+endmodule

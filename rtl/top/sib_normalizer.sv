@@ -1,0 +1,108 @@
+// Normalizer. Each returned word addresses the four reciprocal tables with
+// its pixel counts, and the sums wait one cycle for the table data, pass the
+// multipliers and leave as four 16-bit pixels. The tables are also reached
+// from the register port, which only uses them while no readout runs.
+module sib_normalizer (
+  input  logic         clk,
+  input  logic         gated_clk,
+  input  logic         reset,
+  input  logic         tile_start,
+  input  logic         return_valid,
+  input  logic [127:0] return_data,
+  input  logic         table_enable,
+  input  logic         table_write,
+  input  logic [7:0]   table_address,
+  input  logic [31:0]  table_write_data,
+  output logic [31:0]  table_read_data,
+  output logic         pix_valid,
+  output logic         pix_sof,
+  output logic [63:0]  pix_data
+);
+
+  logic [31:0] reciprocal [4];
+  logic [23:0] sum [4];
+  logic [3:0]  count_zero;
+  logic [15:0] pixel [4];
+
+  logic        first_pending;
+  logic        table_valid;
+  logic        table_sof;
+  logic        partial_valid;
+  logic        partial_sof;
+  logic        rounded_valid;
+  logic        rounded_sof;
+
+  // Reciprocal tables
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_table
+    logic [7:0] address;
+
+    assign address = table_enable ? table_address : return_data[32*lane +: 8];
+
+    sib_recip_ram u_table (
+      .clk(clk),
+      .enable(return_valid || table_enable),
+      .write(table_enable && table_write),
+      .address(address),
+      .write_data(table_write_data),
+      .read_data(reciprocal[lane])
+    );
+  end
+
+  assign table_read_data = reciprocal[0];
+
+  // Sums wait for the table data
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      sum[lane] <= return_data[32*lane + 8 +: 24];
+      count_zero[lane] <= return_data[32*lane +: 8] == 8'd0;
+    end
+  end
+
+  // Multipliers
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_scale
+    sib_pixel_scale u_scale (
+      .clk(gated_clk),
+      .sum(sum[lane]),
+      .reciprocal(reciprocal[lane]),
+      .count_zero(count_zero[lane]),
+      .pixel(pixel[lane])
+    );
+  end
+
+  // Word flags
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      first_pending <= 1'b0;
+      table_valid <= 1'b0;
+      table_sof <= 1'b0;
+      partial_valid <= 1'b0;
+      partial_sof <= 1'b0;
+      rounded_valid <= 1'b0;
+      rounded_sof <= 1'b0;
+      pix_valid <= 1'b0;
+      pix_sof <= 1'b0;
+    end else begin
+      first_pending <= tile_start || (first_pending && !return_valid);
+      table_valid <= return_valid;
+      table_sof <= return_valid && first_pending;
+      partial_valid <= table_valid;
+      partial_sof <= table_sof;
+      rounded_valid <= partial_valid;
+      rounded_sof <= partial_sof;
+      pix_valid <= rounded_valid;
+      pix_sof <= rounded_sof;
+    end
+  end
+
+  // Output register, zero between words
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rounded_valid) begin
+        pix_data[16*lane +: 16] <= pixel[lane];
+      end else begin
+        pix_data[16*lane +: 16] <= 16'd0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,169 @@
+// Read-modify-write pipeline of one bank. The queue head moves into the issue register
+// when that register is empty or being emptied. Each cycle the pipeline chooses the single
+// access of the next edge: the clear sweep, a readout read or clear, the write that follows
+// an accumulate read, or the entry in the issue register. That entry is written alone when
+// its word is the word last written, using the forward register in place of a read, else
+// it is read and written at the following edge. The accumulate adds the increments to the
+// read or forwarded word in the same cycle and discards a pixel whose count would pass 255.
+module sib_bank_pipeline (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_mode,
+  input  logic         sweep,
+  input  logic [7:0]   sweep_word,
+  input  logic         readout_hold,
+  input  logic         readout_read,
+  input  logic [7:0]   readout_read_word,
+  input  logic         readout_clear,
+  input  logic [7:0]   readout_clear_word,
+  input  logic         head_valid,
+  input  logic [7:0]   head_word,
+  input  logic [127:0] head_increment,
+  input  logic [127:0] ram_read_data,
+  output logic         pop,
+  output logic         ram_enable,
+  output logic         ram_write,
+  output logic [7:0]   ram_address,
+  output logic [127:0] ram_write_data,
+  output logic [31:0]  saturated
+);
+
+  logic         issue_valid;
+  logic [7:0]   issue_word;
+  logic [127:0] issue_increment;
+  logic         write_pending;
+  logic [7:0]   write_word;
+  logic [127:0] write_increment;
+  logic [7:0]   forward_word;
+  logic [127:0] forward_data;
+
+  logic         busy;
+  logic         issue_forward;
+  logic         issue_read;
+  logic         issue;
+  logic         accumulate;
+  logic         forward_select;
+  logic [127:0] base;
+  logic [127:0] increment;
+  logic [31:0]  discarded;
+
+  // Access of the next edge
+  // A readout request in the input register blocks an accumulate read, because its write
+  // would fall on the edge of the readout read.
+  assign busy = sweep | readout_clear | readout_read | write_pending;
+  assign issue_forward = ~busy & issue_valid & (issue_word == forward_word);
+  assign issue_read = ~busy & issue_valid & ~issue_forward & ~readout_hold;
+  assign issue = issue_forward | issue_read;
+  assign pop = head_valid & (~issue_valid | issue);
+  assign accumulate = write_pending | issue_forward;
+
+  assign ram_write = sweep | readout_clear | accumulate;
+  assign ram_enable = ram_write | readout_read | issue_read;
+
+  always_comb begin
+    if (sweep) begin
+      ram_address = sweep_word;
+    end else if (readout_clear) begin
+      ram_address = readout_clear_word;
+    end else if (readout_read) begin
+      ram_address = readout_read_word;
+    end else if (write_pending) begin
+      ram_address = write_word;
+    end else begin
+      ram_address = issue_word;
+    end
+  end
+
+  // Accumulate
+  // The sources are selected by registers alone to keep the select off the path from the
+  // read data. A sweep or readout clear selects neither, so it writes zero without a clear
+  // mask on that path. In other cycles without a write the sum is not used.
+  assign forward_select = ~(write_pending | sweep | readout_clear);
+  assign base = (ram_read_data & {128{write_pending}}) | (forward_data & {128{forward_select}});
+  assign increment = (write_increment & {128{write_pending}}) | (issue_increment & {128{forward_select}});
+
+  sib_bank_accumulate u_accumulate (
+    .base        (base),
+    .increment   (increment),
+    .accumulated (ram_write_data),
+    .discarded   (discarded)
+  );
+
+  // Saturated dwells per pixel, summed by the partition
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      saturated <= '0;
+    end else if (accumulate) begin
+      saturated <= discarded;
+    end else begin
+      saturated <= '0;
+    end
+  end
+
+  // Issue register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_valid <= 1'b0;
+    end else if (pop) begin
+      issue_valid <= 1'b1;
+    end else if (issue) begin
+      issue_valid <= 1'b0;
+    end
+  end
+
+  logic issue_clk;
+
+  sib_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .reset       (reset),
+    .test_enable (test_mode),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_word <= head_word;
+    issue_increment <= head_increment;
+  end
+
+  // Write after an accumulate read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= issue_read;
+    end
+  end
+
+  logic write_clk;
+
+  sib_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (issue_read),
+    .reset       (reset),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_word <= issue_word;
+    write_increment <= issue_increment;
+  end
+
+  // Forward register: word and data of the last write, clears included
+  logic forward_clk;
+
+  sib_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (ram_write),
+    .reset       (reset),
+    .test_enable (test_mode),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward_word <= ram_address;
+    forward_data <= ram_write_data;
+  end
+
+endmodule

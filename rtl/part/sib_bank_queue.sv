@@ -1,0 +1,253 @@
+// Reorder queue of one bank: a circular FIFO of word entries, oldest issued first. Each
+// cycle the slots of this bank are placed in slot order. A slot is added into the youngest
+// waiting entry of its word that has room for its count, else joins the entry that a lower
+// slot of its word opened in this cycle, else opens an entry at the tail if one was free at
+// the start of the cycle, else it is dropped. The adds follow one cycle after placement,
+// inside the entries and for the head entry. Head and tail pointers are one-hot.
+module sib_bank_queue #(
+  parameter int QUEUE_DEPTH = 8
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_mode,
+  input  logic [3:0]   slot_hit,
+  input  logic [31:0]  slot_word,
+  input  logic [7:0]   slot_pixel,
+  input  logic [11:0]  slot_count,
+  input  logic [5:0]   slot_same_word,
+  input  logic [7:0]   placed_pixel,
+  input  logic [71:0]  placed_value,
+  input  logic         issue,
+  output logic         head_valid,
+  output logic [7:0]   head_word,
+  output logic [127:0] head_increment,
+  output logic [3:0]   slot_drop
+);
+
+  logic [QUEUE_DEPTH-1:0] head;
+  logic [QUEUE_DEPTH-1:0] tail;
+
+  logic [QUEUE_DEPTH-1:0] entry_valid;
+  logic [3:0]             entry_match [QUEUE_DEPTH];
+  logic [7:0]             entry_word [QUEUE_DEPTH];
+  logic [127:0]           entry_stored [QUEUE_DEPTH];
+  logic [3:0]             entry_pending [QUEUE_DEPTH];
+
+  logic [QUEUE_DEPTH-1:0] slot_match [4];
+  logic [QUEUE_DEPTH-1:0] slot_youngest [4];
+  logic [QUEUE_DEPTH-1:0] slot_target [4];
+  logic [QUEUE_DEPTH-1:0] tail_position [4];
+  logic [3:0]             tail_free;
+  logic [QUEUE_DEPTH-1:0] fill_position [4];
+  logic [QUEUE_DEPTH-1:0] before_tail;
+  logic [QUEUE_DEPTH-1:0] below_moved [4];
+  logic [3:0]             slot_unmatched;
+  logic [3:0]             slot_leader;
+  logic [1:0]             leaders_before [4];
+  logic [3:0]             slot_new;
+  logic [3:0]             slot_join;
+  logic [2:0]             new_total;
+
+  // Entries from the tail on, and whether each is free
+  // The entries in use are contiguous from the head, so the entry r places after the tail
+  // is free exactly when r more entries fit.
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      tail_position[r] = QUEUE_DEPTH'({tail, tail} >> (QUEUE_DEPTH - r));
+      tail_free[r] = (tail_position[r] & entry_valid) == '0;
+    end
+  end
+
+  // Entries below each tail that the cycle can end with
+  // The entries below the tail are the younger ones when the queue wraps. The mask is kept
+  // in a register beside the tail, so the youngest pick does not wait for a prefix of it.
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic [QUEUE_DEPTH-1:0] moved;
+      logic                   seen;
+
+      moved = QUEUE_DEPTH'({tail, tail} >> (QUEUE_DEPTH - r - 1));
+      seen = 1'b0;
+      for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+        below_moved[r][i] = seen;
+        seen = seen | moved[i];
+      end
+    end
+  end
+
+  // Youngest waiting entry per slot
+  // The head entry does not take slots in the cycle it issues. It is the oldest entry, so
+  // it is the youngest candidate only when no other entry is, and the issue is applied
+  // last to keep it off the compare path.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [QUEUE_DEPTH-1:0] candidates;
+      logic                   seen;
+
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        slot_match[s][i] = entry_match[i][s];
+      end
+      if ((slot_match[s] & before_tail) != '0) begin
+        candidates = slot_match[s] & before_tail;
+      end else begin
+        candidates = slot_match[s];
+      end
+      seen = 1'b0;
+      for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+        slot_youngest[s][i] = candidates[i] & ~seen;
+        seen = seen | candidates[i];
+      end
+      slot_target[s] = slot_youngest[s] & ~(head & {QUEUE_DEPTH{issue}});
+    end
+  end
+
+  // Slots that open an entry
+  // Of the unmatched slots on one word, the lowest opens the entry and the others join it.
+  // Openers take free entries in slot order, so an opener is dropped exactly when the
+  // entries free at the start of the cycle are fewer than the openers before it plus one.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_unmatched[s] = slot_hit[s] & ((slot_match[s] == '0) | (((slot_youngest[s] & head) != '0) & issue));
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_leader[s] = slot_unmatched[s];
+      for (int r = 0; r < 3; r++) begin
+        if (r < s && slot_unmatched[r] && slot_same_word[r + s * (s - 1) / 2]) begin
+          slot_leader[s] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    leaders_before[0] = '0;
+    for (int s = 1; s < 4; s++) begin
+      leaders_before[s] = leaders_before[s - 1] + 2'(slot_leader[s - 1]);
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_new[s] = slot_leader[s] & tail_free[leaders_before[s]];
+    end
+  end
+
+  // Entry position of each placed slot
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_join[s] = 1'b0;
+      fill_position[s] = tail_position[leaders_before[s]] & {QUEUE_DEPTH{slot_new[s]}};
+      for (int r = 0; r < 3; r++) begin
+        if (r < s && slot_new[r] && slot_unmatched[s] && slot_same_word[r + s * (s - 1) / 2]) begin
+          slot_join[s] = 1'b1;
+          fill_position[s] = tail_position[leaders_before[r]];
+        end
+      end
+      slot_drop[s] = slot_unmatched[s] & ~slot_new[s] & ~slot_join[s];
+    end
+  end
+
+  always_comb begin
+    new_total = '0;
+    for (int s = 0; s < 4; s++) begin
+      new_total = new_total + 3'(slot_new[s]);
+    end
+  end
+
+  // Entries
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic       allocate;
+    logic [3:0] place;
+
+    always_comb begin
+      allocate = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        place[s] = slot_target[s][i] | fill_position[s][i];
+        allocate = allocate | (slot_new[s] & fill_position[s][i]);
+      end
+    end
+
+    sib_queue_entry u_entry (
+      .clk          (clk),
+      .reset        (reset),
+      .test_mode    (test_mode),
+      .slot_hit     (slot_hit),
+      .slot_word    (slot_word),
+      .slot_pixel   (slot_pixel),
+      .slot_count   (slot_count),
+      .issue        (issue & head[i]),
+      .allocate     (allocate),
+      .slot_place   (place),
+      .placed_pixel (placed_pixel),
+      .placed_value (placed_value),
+      .valid        (entry_valid[i]),
+      .slot_match   (entry_match[i]),
+      .word         (entry_word[i]),
+      .stored       (entry_stored[i]),
+      .pending      (entry_pending[i])
+    );
+  end
+
+  // Head entry
+  // The head may still have slots pending from the previous cycle. They are added here
+  // after the head select, so the issue register does not wait for an entry adder and a
+  // select behind it.
+  always_comb begin
+    logic [127:0] stored;
+    logic [3:0]   pending;
+
+    head_word = '0;
+    stored = '0;
+    pending = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head_word = head_word | (entry_word[i] & {8{head[i]}});
+      stored = stored | (entry_stored[i] & {128{head[i]}});
+      pending = pending | (entry_pending[i] & {4{head[i]}});
+    end
+    for (int p = 0; p < 4; p++) begin
+      logic [17:0] value;
+
+      value = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (pending[s] && placed_pixel[2*s +: 2] == 2'(p)) begin
+          value = value | placed_value[18*s +: 18];
+        end
+      end
+      head_increment[32*p+8 +: 24] = stored[32*p+8 +: 24] + {6'b0, value};
+      head_increment[32*p +: 8] = stored[32*p +: 8];
+    end
+  end
+
+  assign head_valid = (entry_valid & head) != '0;
+
+  // Pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= QUEUE_DEPTH'(1);
+      tail <= QUEUE_DEPTH'(1);
+      before_tail <= '0;
+    end else begin
+      if (issue) begin
+        head <= {head[QUEUE_DEPTH-2:0], head[QUEUE_DEPTH-1]};
+      end
+      case (new_total)
+        3'd0: tail <= tail;
+        3'd1: tail <= tail_position[1];
+        3'd2: tail <= tail_position[2];
+        3'd3: tail <= tail_position[3];
+        default: tail <= QUEUE_DEPTH'({tail, tail} >> (QUEUE_DEPTH - 4));
+      endcase
+      case (new_total)
+        3'd0: before_tail <= before_tail;
+        3'd1: before_tail <= below_moved[0];
+        3'd2: before_tail <= below_moved[1];
+        3'd3: before_tail <= below_moved[2];
+        default: before_tail <= below_moved[3];
+      endcase
+    end
+  end
+
+endmodule

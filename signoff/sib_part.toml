@@ -2,10 +2,13 @@
 include = "signoff/sib_part.limits.toml"
 design = "designs/sib_part.json"
 
+[vars]
+part_views = "build/flow/sib_part"
+
 [files]
-synth = "build/sib_part/synth.v"
-odb = "build/sib_part/final.odb"
-gds = "build/sib_part/final.gds"
+synth = "$part_views/orfs/results/asap7/sib_part/base/1_2_yosys.v"
+odb = "$part_views/final.odb"
+gds = "$part_views/final.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +17,23 @@ sdc = ["flow/sdc/sib_part.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/sib_part.sdc"]
+
+# The partition's own budgets leave 55% of the period outside it on each side
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5236]
+output_ns = [0.0, 0.5236]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,73 @@
+#!/bin/sh
+# Runs flow stages of one level: flow/run.sh LEVEL BUILD_DIR STAGE...
+set -eu
+
+level=$1
+build=$2
+shift 2
+root=$(cd "$(dirname "$0")/.." && pwd)
+threads=${FLOW_THREADS:-4}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+mkdir -p "$build/logs"
+build=$(cd "$build" && pwd)
+
+# Content keys
+# A stage is run again only when the content of its inputs changed, since a fresh checkout gives every file a new date.
+order="synth scan floorplan tapcell pdn global_place detail_place check abstract picture"
+mkdir -p "$build/stamps"
+
+content_of() {
+    find "$@" -type f 2>/dev/null | LC_ALL=C sort | xargs -r sha256sum | sha256sum | cut -d' ' -f1
+}
+
+stage_key() {
+    settings="FLOW_QUICK=${FLOW_QUICK:-} FLOW_CORNERS=${FLOW_CORNERS:-} FLOW_REPAIR_TNS=${FLOW_REPAIR_TNS:-} FLOW_SLVT=${FLOW_SLVT:-} threads=$threads"
+    if [ "$1" = synth ]; then
+        inputs=$(content_of "$root/rtl" "$root/flow/$level/config.mk" "$root/flow/sdc")
+        if [ "$level" = sib_top ]; then
+            part=${PART_BUILD:-$root/build/flow/sib_part}
+            inputs="$inputs $(content_of "$part/sib_part.lef" "$part/sib_part_slow.lib")"
+        fi
+        echo "$settings $inputs" | sha256sum | cut -d' ' -f1
+        return
+    fi
+    previous=
+    for name in $order; do
+        [ "$name" = "$1" ] && break
+        previous=$name
+    done
+    earlier=$(cat "$build/stamps/$previous.key" 2>/dev/null || echo none)
+    inputs=$(content_of "$root/flow/scripts" "$root/flow/$level" "$root/flow/sdc")
+    echo "$settings $earlier $inputs" | sha256sum | cut -d' ' -f1
+}
+
+for stage in "$@"; do
+    log=$build/logs/$stage.log
+    start=$(date +%s)
+    key=$(stage_key "$stage")
+    if [ -f "$build/stamps/$stage.key" ] && [ "$(cat "$build/stamps/$stage.key")" = "$key" ]; then
+        echo "flow: $level $stage is up to date"
+        continue
+    fi
+    rm -f "$build/stamps/$stage.key"
+    if [ "$stage" = abstract ]; then
+        for corner in ${FLOW_CORNERS:-slow typical fast}; do
+            echo "source $root/flow/$level/abstract.tcl" >"$build/logs/abstract.tcl"
+            FLOW_LEVEL=$level FLOW_BUILD=$build FLOW_CORNER=$corner openroad -exit -no_init -threads "$threads" \
+                "$build/logs/abstract.tcl" >"$build/logs/abstract_$corner.log" 2>&1 \
+                || { tail -20 "$build/logs/abstract_$corner.log"; echo "flow: $level abstract $corner failed"; exit 1; }
+        done
+    elif [ "$stage" = synth ]; then
+        make -C "$flow_home" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$build/orfs" \
+            NUM_CORES="$threads" synth >"$log" 2>&1 || { tail -20 "$log"; echo "flow: $level $stage failed"; exit 1; }
+    else
+        script=$root/flow/$level/$stage.tcl
+        [ -f "$script" ] || script=$root/flow/scripts/$stage.tcl
+        # openroad reads its script file as it goes, so the stage is sourced whole from a small file of its own.
+        echo "source $script" >"$build/logs/$stage.tcl"
+        FLOW_LEVEL=$level FLOW_BUILD=$build openroad -exit -no_init -threads "$threads" "$build/logs/$stage.tcl" >"$log" 2>&1 \
+            || { tail -20 "$log"; echo "flow: $level $stage failed"; exit 1; }
+    fi
+    echo "$key" >"$build/stamps/$stage.key"
+    echo "flow: $level $stage done in $(( $(date +%s) - start )) s"
+done

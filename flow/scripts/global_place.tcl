@@ -1,0 +1,34 @@
+# Global placement, pin placement on the placed cells, scan stitching and electrical repair
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join $flow_root scripts scan_stitch.tcl]
+source [file join $flow_root $level pins.tcl]
+load_stage 2_4_pdn
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Synthesis buffers out, port buffers in
+remove_buffers
+buffer_ports
+
+# Placement
+# FLOW_QUICK=1 drops the timing and routability drive, for a gate that needs a legal placement and no quality.
+global_placement -skip_io -density $place_density
+place_io
+if {[info exists ::env(FLOW_QUICK)] && $::env(FLOW_QUICK)} {
+    global_placement -density $place_density
+} else {
+    global_placement -timing_driven -routability_driven -density $place_density
+}
+
+# Scan chains
+stitch_chains
+
+# Slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+global_connect
+save_stage 3_1_global_place
+report_worst_slack -max
+report_tns

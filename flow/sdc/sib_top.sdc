@@ -1,0 +1,108 @@
+# sib_top constraints in ps and fF, for the modes func (default) and shift
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "sib_top.sdc: unknown mode $mode"
+}
+
+# Clocks
+if {$mode eq "func"} {
+    set core_period 952.0
+    set cfg_period 4000.0
+} else {
+    set core_period 10000.0
+    set cfg_period 10000.0
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
+set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_cfg}]
+set_clock_uncertainty -hold 5 [get_clocks {clk_core clk_cfg}]
+
+# Test controls
+if {$mode eq "func"} {
+    # Functional mode holds the clock gates' test enable low and the reset synchronizers in use.
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional mode holds the scan flops on their data input.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode holds the scan inputs low, as they reach only the scan flops' scan inputs.
+    set_case_analysis 0 [get_ports scan_in*]
+} else {
+    # Shift mode holds test_mode high so that every clock gate is open; scan_en stays a timed input.
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+set_load 4 [get_ports lane_*]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set cfg_outside [at_mean_arrival clk_cfg]
+
+# Lanes, deserializer adjacent
+set_input_delay {*}$core_outside -max 380 [get_ports lane_*]
+set_input_delay {*}$core_outside -min 0 [get_ports lane_*]
+
+# Tile stream, stitcher one block over
+set_output_delay {*}$core_outside -max 430 [get_ports pix_*]
+set_output_delay {*}$core_outside -min 0 [get_ports pix_*]
+
+# Core-domain control
+set_input_delay {*}$core_outside -max 380 [get_ports ctl_readout_start]
+set_input_delay {*}$core_outside -min 0 [get_ports ctl_readout_start]
+set_output_delay {*}$core_outside -max 430 [get_ports {ctl_ready ctl_readout_busy}]
+set_output_delay {*}$core_outside -min 0 [get_ports {ctl_ready ctl_readout_busy}]
+
+# Register port
+set_input_delay {*}$cfg_outside -max 2000 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_output_delay {*}$cfg_outside -max 2000 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata*}]
+
+# Scan ports
+# In functional mode the scan outputs carry no data, so they are given nearly the whole period there.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_outside -max 3000 [get_ports {scan_in* scan_en}]
+    set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* scan_en}]
+    set_output_delay {*}$core_outside -max 3000 [get_ports scan_out*]
+    set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+} else {
+    set_output_delay {*}$core_outside -max 100 [get_ports scan_out*]
+    set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+}
+
+# Resets
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$cfg_outside 0 [get_ports rst_cfg_n]
+# Each reset pin asserts its synchronizer asynchronously and is released through its two flops, so the pin keeps a bound of one core period and no hold check.
+set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+# Hold does not apply to the asynchronous reset pins, see the bound above.
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+
+# Register port bridge
+# The request and acknowledge levels cross through two-flop synchronizers while address, data and read data stay
+# held, so every path between the clocks needs only a bound of one core period.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# Hold does not apply between the unrelated clocks, see the bound above.
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# The same bound applies from the core side back to the register port.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+# Hold does not apply between the unrelated clocks, see the bound above.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The delay-line and reciprocal macros have a typical view only, so they carry a 10% derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+
+# Electrical limits
+set_max_transition 150 [current_design]

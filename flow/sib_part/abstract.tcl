@@ -1,0 +1,17 @@
+# sib_part views for the top: the abstract LEF, and a timing model at the corner named by FLOW_CORNER
+
+source [file join [file dirname [info script]] .. scripts load.tcl]
+set stage 3_2_detail_place
+if {[info exists ::env(FLOW_ABSTRACT_STAGE)]} {
+    set stage $::env(FLOW_ABSTRACT_STAGE)
+}
+
+# The view is written without the input drivers, which write_timing_model would count into every arc.
+set ::env(SDC_NO_DRIVERS) 1
+load_stage $stage
+estimate_parasitics -placement
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [stage_file $design.lef]
+}
+write_timing_model -library_name ${design}_$corner -cell_name $design [stage_file ${design}_$corner.lib]

@@ -1,0 +1,27 @@
+# sib_part power grid: M1 and M2 rails, M5 and M6 straps, M5 over the macros to their M4 pins, supply pins on M6
+
+source [file join [file dirname [info script]] .. scripts load.tcl]
+load_stage 2_3_tapcell
+
+# Supply nets
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Standard cell grid
+define_pdn_grid -name core -voltage_domains Core -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Bank macros
+# The core grid's M5 straps pass over the macros, and this grid drops vias onto their M4 supply pins.
+define_pdn_grid -name banks -voltage_domains Core -macro -cells $bank_macro \
+    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid banks -layers {M4 M5}
+
+pdngen
+save_stage 2_4_pdn

@@ -1,0 +1,47 @@
+# sib_part layout settings shared by the stages and the floorplan check
+
+set design sib_part
+set macro_masters {fakeram_256x128}
+
+proc macro_liberty {macro corner} {
+    # The bank macro has a typical view only, which serves every corner.
+    return $::lib_dir/$macro.lib
+}
+
+# Rows and outline
+set row_site asap7sc7p5t
+# 640 rows, and a multiple of the 0.048 um M4 pitch so that both macro rows keep their pins on track
+set core_height 172.8
+# A multiple of both the row height and the M4 pitch
+set core_margin_y 2.16
+set utilization 0.54
+# Repair adds cells after the floorplan is sized; the strip is widened by this share so that the placed design lands on the target.
+set placement_growth 0.04
+
+# Bank macros
+set bank_macro fakeram_256x128
+set macro_halo_x 2.16
+# Half the 4.8 um gap between the two macros of a column, so the whole column is kept out
+set macro_halo_y 2.4
+
+# Pins and routing
+set clock_port clk_core
+set pin_layers {M3 M5}
+set min_routing_layer M2
+set max_routing_layer M6
+set supply_pin_layer M6
+
+# Placement
+set place_density 0.62
+set allow_slvt 0
+if {[info exists ::env(FLOW_SLVT)]} {
+    set allow_slvt $::env(FLOW_SLVT)
+}
+
+# Scan
+set scan_enable_port scan_en
+set scan_chains {
+    clk_core {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+}
+set scan_chain_end_exclude {}
+set scan_walk north_south

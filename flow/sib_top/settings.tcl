@@ -1,0 +1,53 @@
+# sib_top layout settings shared by the stages and the floorplan check
+
+set design sib_top
+set macro_masters {fakeregfile_128x64 fakeram7_256x32 sib_part}
+set part_build [file join $project_root build flow sib_part]
+if {[info exists ::env(PART_BUILD)]} {
+    set part_build [file normalize $::env(PART_BUILD)]
+}
+
+proc macro_liberty {macro corner} {
+    if {$macro eq "sib_part"} {
+        return [file join $::part_build sib_part_$corner.lib]
+    }
+    # The memory macros have a typical view only, which serves every corner.
+    return $::lib_dir/$macro.lib
+}
+
+# Outline
+set row_site asap7sc7p5t
+set core_margin 2.16
+# North and south strips from the die edge to the partition row, and the channels between partitions.
+# Positions step in 0.432 um, a common multiple of the site and the M3 and M5 pitches, so that partition pins stay on track.
+set strip_height 12.0
+set channel_width 11.664
+set front_end_width 30.24
+set normalizer_width 40.176
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set memory_setback 4.32
+
+# Pins and routing
+set clock_port clk_core
+set pin_layers {M3 M4 M5 M6}
+set min_routing_layer M2
+set max_routing_layer M7
+# The top has no supply pins: it is fed at bump points on M9.
+set supply_pin_layer ""
+
+# Placement
+set place_density 0.62
+set allow_slvt 0
+if {[info exists ::env(FLOW_SLVT)]} {
+    set allow_slvt $::env(FLOW_SLVT)
+}
+
+# Scan: chains 0 to 3 hold the top's own flops, with the register port's clock on a chain of its own
+set scan_enable_port scan_en
+set scan_chains {
+    clk_core {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2]}
+    clk_cfg {scan_in[3] scan_out[3]}
+}
+set scan_chain_end_exclude {*first_stage*}
+set scan_walk west_and_back

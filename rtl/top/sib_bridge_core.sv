@@ -1,8 +1,9 @@
 // Register port, clk_core side of the bridge. A request level seen high
 // starts one access, and its completion raises the acknowledge level until
-// the request level is seen low. After a reset of either domain the request
-// level must be seen low once before an access can start, so a request from
-// before the reset is never taken for a new one.
+// the request level is seen low. After a core reset the request level must be
+// seen low once before an access can start, so a request from before the
+// reset is never taken for a new one. A cfg reset clears the request level at
+// its source, so after it the core side is ready at once.
 module sib_bridge_core (
   input  logic        clk,
   input  logic        reset,
@@ -39,10 +40,12 @@ module sib_bridge_core (
   assign access_start = request_seen && seen_low && !ack_level && !pending && !clear;
   assign access_cancel = pending && (cfg_reset_seen || !request_seen);
 
+  // Waiting for the request low after a cfg reset deadlocks when the master
+  // asks in the first cycle after it, so only the core's own reset disarms.
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (reset) begin
       seen_low <= 1'b0;
-    end else if (!request_seen) begin
+    end else if (cfg_reset_seen || !request_seen) begin
       seen_low <= 1'b1;
     end
   end

@@ -24,7 +24,6 @@ module sib_lane_delay (
   logic [3:0]   valid_port;
   logic [95:0]  sample_port;
   logic [127:0] position_port;
-  logic         ready_port;
 
   logic [6:0]   write_pointer;
   logic [6:0]   read_pointer;
@@ -43,7 +42,6 @@ module sib_lane_delay (
     valid_port <= lane_valid;
     sample_port <= lane_sample;
     position_port <= lane_position;
-    ready_port <= lane_ready;
   end
 
   // Pointers and refill count. The registered read pointer trails a DELAY
@@ -112,7 +110,8 @@ module sib_lane_delay (
     sample_pair <= sample_port;
     bypass_position <= position_port;
     bypass_select <= bypass;
-    pair_ready <= ready_port;
+    // ctl_ready of the cycle in which the pair sat in the port register
+    pair_ready <= lane_ready;
   end
 
   always_ff @(posedge clk) begin

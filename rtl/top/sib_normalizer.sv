@@ -1,7 +1,9 @@
 // Normalizer. Each returned word addresses the four reciprocal tables with
 // its pixel counts, and the sums wait one cycle for the table data, pass the
 // multipliers and leave as four 16-bit pixels. The tables are also reached
-// from the register port, which only uses them while no readout runs.
+// from the register port, which only uses them while no readout runs. The
+// register port's request and table 0's read data are registered here, beside
+// the tables, because the registers sit at the far side of the die.
 module sib_normalizer (
   input  logic         clk,
   input  logic         gated_clk,
@@ -24,6 +26,12 @@ module sib_normalizer (
   logic [3:0]  count_zero;
   logic [15:0] pixel [4];
 
+  logic        request_enable;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [31:0] request_write_data;
+  logic        request_read;
+
   logic        first_pending;
   logic        table_valid;
   logic        table_sof;
@@ -32,23 +40,47 @@ module sib_normalizer (
   logic        rounded_valid;
   logic        rounded_sof;
 
+  // Register port request
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_enable <= 1'b0;
+      request_read <= 1'b0;
+    end else begin
+      request_enable <= table_enable;
+      request_read <= request_enable && !request_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_enable) begin
+      request_write <= table_write;
+      request_address <= table_address;
+      request_write_data <= table_write_data;
+    end
+  end
+
   // Reciprocal tables
   for (genvar lane = 0; lane < 4; lane++) begin : gen_table
     logic [7:0] address;
 
-    assign address = table_enable ? table_address : return_data[32*lane +: 8];
+    assign address = request_enable ? request_address : return_data[32*lane +: 8];
 
     sib_recip_ram u_table (
       .clk(clk),
-      .enable(return_valid || table_enable),
-      .write(table_enable && table_write),
+      .enable(return_valid || request_enable),
+      .write(request_enable && request_write),
       .address(address),
-      .write_data(table_write_data),
+      .write_data(request_write_data),
       .read_data(reciprocal[lane])
     );
   end
 
-  assign table_read_data = reciprocal[0];
+  // Table 0 read data for the register port
+  always_ff @(posedge clk) begin
+    if (request_read) begin
+      table_read_data <= reciprocal[0];
+    end
+  end
 
   // Sums wait for the table data
   always_ff @(posedge gated_clk) begin

@@ -1,8 +1,8 @@
 // Register file and status counters in clk_core. An access from the bridge
-// completes in one cycle for registers and in three for the reciprocal
-// tables, and a table access waits while a readout runs. The read data
-// register holds its value until the next access, so the bridge can pass it
-// across.
+// completes in one cycle for registers and in five for the reciprocal
+// tables, whose request and read data are registered beside the tables. A
+// table access waits while a readout runs. The read data register holds its
+// value until the next access, so the bridge can pass it across.
 module sib_registers (
   input  logic        clk,
   input  logic        reset,
@@ -19,8 +19,8 @@ module sib_registers (
   input  logic [3:0]  gap_discard,
   input  logic [3:0]  offtile_dwell,
   input  logic [3:0]  notready_dwell,
-  input  logic [19:0] drop_count,
-  input  logic [47:0] saturate_count,
+  input  logic [6:0]  drop_total,
+  input  logic [13:0] saturate_total,
   output logic [6:0]  delay,
   output logic        delay_write,
   output logic        settings_write,
@@ -65,10 +65,10 @@ module sib_registers (
 
   logic        table_waiting;
   logic        table_issue;
+  logic        table_sent;
+  logic        table_accessed;
   logic        table_capture;
 
-  logic [19:0] drop_port;
-  logic [47:0] saturate_port;
   logic [2:0]  dwells_increment;
   logic [2:0]  gap_increment;
   logic [2:0]  offtile_increment;
@@ -163,11 +163,15 @@ module sib_registers (
     if (reset) begin
       table_waiting <= 1'b0;
       table_enable <= 1'b0;
+      table_sent <= 1'b0;
+      table_accessed <= 1'b0;
       table_capture <= 1'b0;
     end else begin
       table_waiting <= readout_busy && ((access_start && table_access) || (table_waiting && !access_cancel));
       table_enable <= table_issue;
-      table_capture <= table_enable;
+      table_sent <= table_enable;
+      table_accessed <= table_sent;
+      table_capture <= table_accessed;
     end
   end
 
@@ -196,20 +200,15 @@ module sib_registers (
     end
   end
 
-  // Counter increments. The partition totals arrive late from the south
-  // edge, so they are taken into registers first.
-  always_ff @(posedge clk) begin
-    drop_port <= drop_count;
-    saturate_port <= saturate_count;
-  end
-
+  // Counter increments. The partition totals are summed along the south
+  // strip and registered once more here before the counters.
   always_ff @(posedge clk) begin
     dwells_increment <= 3'(dwell_closed[0]) + 3'(dwell_closed[1]) + 3'(dwell_closed[2]) + 3'(dwell_closed[3]);
     gap_increment <= 3'(gap_discard[0]) + 3'(gap_discard[1]) + 3'(gap_discard[2]) + 3'(gap_discard[3]);
     offtile_increment <= 3'(offtile_dwell[0]) + 3'(offtile_dwell[1]) + 3'(offtile_dwell[2]) + 3'(offtile_dwell[3]);
     notready_increment <= 3'(notready_dwell[0]) + 3'(notready_dwell[1]) + 3'(notready_dwell[2]) + 3'(notready_dwell[3]);
-    dropped_increment <= 7'(drop_port[4:0]) + 7'(drop_port[9:5]) + 7'(drop_port[14:10]) + 7'(drop_port[19:15]);
-    saturated_increment <= 14'(saturate_port[11:0]) + 14'(saturate_port[23:12]) + 14'(saturate_port[35:24]) + 14'(saturate_port[47:36]);
+    dropped_increment <= drop_total;
+    saturated_increment <= saturate_total;
   end
 
   // Counters

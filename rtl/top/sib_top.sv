@@ -79,11 +79,21 @@ module sib_top (
   logic [127:0] read_data [4];
   logic [19:0]  drop_count;
   logic [47:0]  saturate_count;
+  logic [2:0]   ready_channel;
+  logic         ready_total;
+  logic [4:0]   drop_port [4];
+  logic [11:0]  saturate_port [4];
+  logic [6:0]   drop_channel [2];
+  logic [6:0]   drop_total;
+  logic [13:0]  saturate_channel [2];
+  logic [13:0]  saturate_total;
 
   logic [2:0]   return_valid;
   logic [127:0] return_data [3];
   logic         normalizer_valid;
   logic [127:0] normalizer_data;
+  logic [3:0]   normalizer_enable;
+  logic [3:0]   tile_start;
 
   logic         request_level;
   logic         ack_level;
@@ -124,7 +134,7 @@ module sib_top (
     if (core_reset) begin
       ctl_ready <= 1'b0;
     end else begin
-      ctl_ready <= &part_ready;
+      ctl_ready <= ready_total;
     end
   end
 
@@ -313,6 +323,41 @@ module sib_top (
   // Top-level chains are stitched in the flow
   assign scan_out[3:0] = 4'd0;
 
+  // Status gathered westward along the south strip
+  // Each partition total is registered before the add, because its budget
+  // leaves only the wire to the channel. The sums mix cycles, which the
+  // counters allow.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      ready_channel <= 3'd0;
+      ready_total <= 1'b0;
+    end else begin
+      ready_channel[2] <= part_ready[3];
+      ready_channel[1] <= ready_channel[2] && part_ready[2];
+      ready_channel[0] <= ready_channel[1] && part_ready[1];
+      ready_total <= ready_channel[0] && part_ready[0];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int part = 0; part < 4; part++) begin
+      drop_port[part] <= drop_count[5*part +: 5];
+      saturate_port[part] <= saturate_count[12*part +: 12];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    drop_channel[1] <= 7'(drop_port[3]) + 7'(drop_port[2]);
+    drop_channel[0] <= drop_channel[1] + 7'(drop_port[1]);
+    drop_total <= drop_channel[0] + 7'(drop_port[0]);
+  end
+
+  always_ff @(posedge clk_core) begin
+    saturate_channel[1] <= 14'(saturate_port[3]) + 14'(saturate_port[2]);
+    saturate_channel[0] <= saturate_channel[1] + 14'(saturate_port[1]);
+    saturate_total <= saturate_channel[0] + 14'(saturate_port[0]);
+  end
+
   // Return channel registers along the south strip
   sib_return_channel u_return0 (
     .clk(normalizer_clk),
@@ -351,10 +396,23 @@ module sib_top (
   assign normalizer_valid = return_valid[2] || read_valid[3];
   assign normalizer_data = return_valid[2] ? return_data[2] : read_data[3];
 
+  // Normalizer clock enable and tile start, carried east along the north
+  // strip. The first return word reaches the channel east of partition 0 at
+  // edge 6, so the gate, open from edge 5, leaves one cycle of margin.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      normalizer_enable <= 4'd0;
+      tile_start <= 4'd0;
+    end else begin
+      normalizer_enable <= {normalizer_enable[2:0], readout_enable};
+      tile_start <= {tile_start[2:0], readout_accept};
+    end
+  end
+
   // Normalizer
   sib_clock_gate u_normalizer_gate (
     .clk(clk_core),
-    .enable(readout_enable),
+    .enable(normalizer_enable[3]),
     .reset(core_reset),
     .test_enable(test_mode),
     .gated_clk(normalizer_clk)
@@ -364,7 +422,7 @@ module sib_top (
     .clk(clk_core),
     .gated_clk(normalizer_clk),
     .reset(core_reset),
-    .tile_start(readout_accept),
+    .tile_start(tile_start[3]),
     .return_valid(normalizer_valid),
     .return_data(normalizer_data),
     .table_enable(table_enable),
@@ -423,8 +481,8 @@ module sib_top (
     .gap_discard(gap_discard),
     .offtile_dwell(offtile_dwell),
     .notready_dwell(notready_dwell),
-    .drop_count(drop_count),
-    .saturate_count(saturate_count),
+    .drop_total(drop_total),
+    .saturate_total(saturate_total),
     .delay(delay),
     .delay_write(delay_write),
     .settings_write(settings_write),

@@ -21,7 +21,7 @@ content_of() {
 }
 
 stage_key() {
-    settings="FLOW_QUICK=${FLOW_QUICK:-} FLOW_CORNERS=${FLOW_CORNERS:-} FLOW_REPAIR_TNS=${FLOW_REPAIR_TNS:-} FLOW_SLVT=${FLOW_SLVT:-} threads=$threads"
+    settings="FLOW_SYNTH_ARGS=${FLOW_SYNTH_ARGS:-} FLOW_QUICK=${FLOW_QUICK:-} FLOW_CORNERS=${FLOW_CORNERS:-} FLOW_REPAIR_TNS=${FLOW_REPAIR_TNS:-} FLOW_SLVT=${FLOW_SLVT:-} threads=$threads"
     if [ "$1" = synth ]; then
         inputs=$(content_of "$root/rtl" "$root/flow/$level/config.mk" "$root/flow/sdc")
         if [ "$level" = sib_top ]; then
@@ -59,7 +59,7 @@ for stage in "$@"; do
         done
     elif [ "$stage" = synth ]; then
         make -C "$flow_home" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$build/orfs" \
-            NUM_CORES="$threads" synth >"$log" 2>&1 || { tail -20 "$log"; echo "flow: $level $stage failed"; exit 1; }
+            NUM_CORES="$threads" ${FLOW_SYNTH_ARGS:-} synth >"$log" 2>&1 || { tail -20 "$log"; echo "flow: $level $stage failed"; exit 1; }
     else
         script=$root/flow/$level/$stage.tcl
         [ -f "$script" ] || script=$root/flow/scripts/$stage.tcl

@@ -424,8 +424,7 @@ The port is a four-phase handshake in ``clk_cfg``.
    sees ``cfg_ack`` high.
 2. The block performs the access once and raises ``cfg_ack``. For a read,
    ``cfg_rdata`` holds the data while ``cfg_ack`` is high. For a write it is
-   0. It keeps that value until the next access completes, and it is
-   undefined after a reset until then.
+   0. Whenever ``cfg_ack`` is low, ``cfg_rdata`` is 0, also after a reset.
 3. The master lowers ``cfg_req``.
 4. The block lowers ``cfg_ack`` within two ``clk_cfg`` edges after the edge
    that captures ``cfg_req`` low.

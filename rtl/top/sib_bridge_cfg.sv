@@ -73,9 +73,14 @@ module sib_bridge_cfg (
     end
   end
 
+  // Read data, zero whenever cfg_ack is low
   always_ff @(posedge clk) begin
-    if (complete) begin
-      cfg_rdata <= core_read_data;
+    if (reset) begin
+      cfg_rdata <= 32'h0;
+    end else if (complete) begin
+      cfg_rdata <= access_write ? 32'h0 : core_read_data;
+    end else if (cfg_ack && !request_port) begin
+      cfg_rdata <= 32'h0;
     end
   end
 

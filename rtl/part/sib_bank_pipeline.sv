@@ -33,7 +33,7 @@ module sib_bank_pipeline (
   logic [127:0] issue_increment;
   logic         write_pending;
   logic [7:0]   write_word;
-  logic [127:0] write_increment;
+  logic [127:0] accumulate_increment;
   logic [7:0]   forward_word;
   logic [127:0] forward_data;
 
@@ -42,9 +42,7 @@ module sib_bank_pipeline (
   logic         issue_read;
   logic         issue;
   logic         accumulate;
-  logic         forward_select;
-  logic [127:0] base;
-  logic [127:0] increment;
+  logic         write_zero;
   logic [31:0]  discarded;
 
   // Access of the next edge
@@ -75,18 +73,19 @@ module sib_bank_pipeline (
   end
 
   // Accumulate
-  // The sources are selected by registers alone to keep the select off the path from the
-  // read data. A sweep or readout clear selects neither, so it writes zero without a clear
-  // mask on that path. In other cycles without a write the sum is not used.
-  assign forward_select = ~(write_pending | sweep | readout_clear);
-  assign base = (ram_read_data & {128{write_pending}}) | (forward_data & {128{forward_select}});
-  assign increment = (write_increment & {128{write_pending}}) | (issue_increment & {128{forward_select}});
+  // The read or forward select and the clear come straight from registers, and the increment
+  // register is loaded one cycle ahead, so the path from the read data holds only the adds
+  // and the saturation select.
+  assign write_zero = sweep | readout_clear;
 
   sib_bank_accumulate u_accumulate (
-    .base        (base),
-    .increment   (increment),
-    .accumulated (ram_write_data),
-    .discarded   (discarded)
+    .read_data    (ram_read_data),
+    .forward_data (forward_data),
+    .use_read     (write_pending),
+    .increment    (accumulate_increment),
+    .write_zero   (write_zero),
+    .write_data   (ram_write_data),
+    .discarded    (discarded)
   );
 
   // Saturated dwells per pixel, summed by the partition
@@ -147,7 +146,27 @@ module sib_bank_pipeline (
 
   always_ff @(posedge write_clk) begin
     write_word <= issue_word;
-    write_increment <= issue_increment;
+  end
+
+  // Increment of the next accumulate
+  // It is the entry just read while its write is pending, and otherwise the entry in the
+  // issue register, for a forwarded write.
+  logic accumulate_clk;
+
+  sib_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (pop | write_pending),
+    .reset       (reset),
+    .test_enable (test_mode),
+    .gated_clk   (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    if (pop && !issue_read) begin
+      accumulate_increment <= head_increment;
+    end else begin
+      accumulate_increment <= issue_increment;
+    end
   end
 
   // Forward register: word and data of the last write, clears included

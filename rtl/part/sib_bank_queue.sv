@@ -2,8 +2,10 @@
 // cycle the slots of this bank are placed in slot order. A slot is added into the youngest
 // waiting entry of its word that has room for its count, else joins the entry that a lower
 // slot of its word opened in this cycle, else opens an entry at the tail if one was free at
-// the start of the cycle, else it is dropped. The adds follow one cycle after placement,
-// inside the entries and for the head entry. Head and tail pointers are one-hot.
+// the start of the cycle, else it is dropped. The counts are added in the placement cycle,
+// so the room compare sees every earlier slot. The sums follow one cycle later in one adder
+// per slot, which reads the target pixel field and returns the result to the entry and to
+// the head. Head and tail pointers are one-hot.
 module sib_bank_queue #(
   parameter int QUEUE_DEPTH = 8
 ) (
@@ -15,7 +17,6 @@ module sib_bank_queue #(
   input  logic [7:0]   slot_pixel,
   input  logic [11:0]  slot_count,
   input  logic [5:0]   slot_same_word,
-  input  logic [7:0]   placed_pixel,
   input  logic [71:0]  placed_value,
   input  logic         issue,
   output logic         head_valid,
@@ -47,6 +48,8 @@ module sib_bank_queue #(
   logic [3:0]             slot_new;
   logic [3:0]             slot_join;
   logic [2:0]             new_total;
+  logic [15:0]            placed_select;
+  logic [95:0]            placed_sum;
 
   // Entries from the tail on, and whether each is free
   // The entries in use are contiguous from the head, so the entry r places after the tail
@@ -76,26 +79,37 @@ module sib_bank_queue #(
   end
 
   // Youngest waiting entry per slot
+  // The entries below the tail are younger than those above it when the queue wraps, so
+  // both parts take their own priority pick and the first part wins when it has a match.
   // The head entry does not take slots in the cycle it issues. It is the oldest entry, so
-  // it is the youngest candidate only when no other entry is, and the issue is applied
-  // last to keep it off the compare path.
+  // it is the youngest match only when it is the only one, and a slot is unmatched exactly
+  // when no entry other than an issuing head matches. That test does not wait for the pick.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      logic [QUEUE_DEPTH-1:0] candidates;
-      logic                   seen;
+      logic [QUEUE_DEPTH-1:0] younger;
+      logic [QUEUE_DEPTH-1:0] older;
+      logic [QUEUE_DEPTH-1:0] younger_pick;
+      logic [QUEUE_DEPTH-1:0] older_pick;
+      logic                   younger_seen;
+      logic                   older_seen;
 
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         slot_match[s][i] = entry_match[i][s];
       end
-      if ((slot_match[s] & before_tail) != '0) begin
-        candidates = slot_match[s] & before_tail;
-      end else begin
-        candidates = slot_match[s];
-      end
-      seen = 1'b0;
+      younger = slot_match[s] & before_tail;
+      older = slot_match[s] & ~before_tail;
+      younger_seen = 1'b0;
+      older_seen = 1'b0;
       for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
-        slot_youngest[s][i] = candidates[i] & ~seen;
-        seen = seen | candidates[i];
+        younger_pick[i] = younger[i] & ~younger_seen;
+        older_pick[i] = older[i] & ~older_seen;
+        younger_seen = younger_seen | younger[i];
+        older_seen = older_seen | older[i];
+      end
+      if (younger != '0) begin
+        slot_youngest[s] = younger_pick;
+      end else begin
+        slot_youngest[s] = older_pick;
       end
       slot_target[s] = slot_youngest[s] & ~(head & {QUEUE_DEPTH{issue}});
     end
@@ -107,7 +121,7 @@ module sib_bank_queue #(
   // entries free at the start of the cycle are fewer than the openers before it plus one.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slot_unmatched[s] = slot_hit[s] & ((slot_match[s] == '0) | (((slot_youngest[s] & head) != '0) & issue));
+      slot_unmatched[s] = slot_hit[s] & ((slot_match[s] & ~(head & {QUEUE_DEPTH{issue}})) == '0);
     end
   end
 
@@ -160,41 +174,70 @@ module sib_bank_queue #(
   // Entries
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic       allocate;
-    logic [3:0] place;
+    logic [3:0] merge;
+    logic [3:0] fill;
 
     always_comb begin
       allocate = 1'b0;
       for (int s = 0; s < 4; s++) begin
-        place[s] = slot_target[s][i] | fill_position[s][i];
+        merge[s] = slot_target[s][i];
+        fill[s] = fill_position[s][i];
         allocate = allocate | (slot_new[s] & fill_position[s][i]);
       end
     end
 
     sib_queue_entry u_entry (
-      .clk          (clk),
-      .reset        (reset),
-      .test_mode    (test_mode),
-      .slot_hit     (slot_hit),
-      .slot_word    (slot_word),
-      .slot_pixel   (slot_pixel),
-      .slot_count   (slot_count),
-      .issue        (issue & head[i]),
-      .allocate     (allocate),
-      .slot_place   (place),
-      .placed_pixel (placed_pixel),
-      .placed_value (placed_value),
-      .valid        (entry_valid[i]),
-      .slot_match   (entry_match[i]),
-      .word         (entry_word[i]),
-      .stored       (entry_stored[i]),
-      .pending      (entry_pending[i])
+      .clk           (clk),
+      .reset         (reset),
+      .test_mode     (test_mode),
+      .slot_hit      (slot_hit),
+      .slot_word     (slot_word),
+      .slot_pixel    (slot_pixel),
+      .slot_count    (slot_count),
+      .issue         (issue & head[i]),
+      .allocate      (allocate),
+      .slot_merge    (merge),
+      .slot_fill     (fill),
+      .placed_select (placed_select),
+      .placed_sum    (placed_sum),
+      .valid         (entry_valid[i]),
+      .slot_match    (entry_match[i]),
+      .word          (entry_word[i]),
+      .stored        (entry_stored[i]),
+      .pending       (entry_pending[i])
     );
   end
 
+  // Pixel of each slot, decoded for the adds one cycle after placement
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 4; p++) begin
+        placed_select[4*s + p] <= slot_pixel[2*s +: 2] == 2'(p);
+      end
+    end
+  end
+
+  // Sums of the slots placed in the previous cycle, one adder per slot
+  // Each slot went to exactly one entry, so its pixel field is read through a one-hot
+  // select. A new entry reads zero.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [23:0] base;
+
+      base = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (entry_pending[i][s] && placed_select[4*s + p]) begin
+            base = base | entry_stored[i][32*p+8 +: 24];
+          end
+        end
+      end
+      placed_sum[24*s +: 24] = base + {6'b0, placed_value[18*s +: 18]};
+    end
+  end
+
   // Head entry
-  // The head may still have slots pending from the previous cycle. They are added here
-  // after the head select, so the issue register does not wait for an entry adder and a
-  // select behind it.
+  // A pixel of the head with a slot still pending takes the sum of that slot's adder.
   always_comb begin
     logic [127:0] stored;
     logic [3:0]   pending;
@@ -208,15 +251,22 @@ module sib_bank_queue #(
       pending = pending | (entry_pending[i] & {4{head[i]}});
     end
     for (int p = 0; p < 4; p++) begin
-      logic [17:0] value;
+      logic [23:0] sum;
+      logic        updated;
 
-      value = '0;
+      sum = '0;
+      updated = 1'b0;
       for (int s = 0; s < 4; s++) begin
-        if (pending[s] && placed_pixel[2*s +: 2] == 2'(p)) begin
-          value = value | placed_value[18*s +: 18];
+        if (pending[s] && placed_select[4*s + p]) begin
+          sum = sum | placed_sum[24*s +: 24];
+          updated = 1'b1;
         end
       end
-      head_increment[32*p+8 +: 24] = stored[32*p+8 +: 24] + {6'b0, value};
+      if (updated) begin
+        head_increment[32*p+8 +: 24] = sum;
+      end else begin
+        head_increment[32*p+8 +: 24] = stored[32*p+8 +: 24];
+      end
       head_increment[32*p +: 8] = stored[32*p +: 8];
     end
   end

@@ -29,7 +29,6 @@ module sib_part #(
   logic [7:0]   slot_pixel;
   logic [11:0]  slot_count;
   logic [5:0]   slot_same_word;
-  logic [7:0]   placed_pixel;
   logic [71:0]  placed_value;
   logic         request_valid;
   logic [1:0]   request_bank;
@@ -58,7 +57,6 @@ module sib_part #(
     .slot_pixel     (slot_pixel),
     .slot_count     (slot_count),
     .slot_same_word (slot_same_word),
-    .placed_pixel   (placed_pixel),
     .placed_value   (placed_value),
     .request_valid  (request_valid),
     .request_bank   (request_bank),
@@ -90,7 +88,6 @@ module sib_part #(
       .slot_pixel         (slot_pixel),
       .slot_count         (slot_count),
       .slot_same_word     (slot_same_word),
-      .placed_pixel       (placed_pixel),
       .placed_value       (placed_value),
       .sweep              (sweep),
       .sweep_word         (sweep_word),

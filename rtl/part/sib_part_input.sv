@@ -10,7 +10,6 @@ module sib_part_input (
   output logic [7:0]   slot_pixel,
   output logic [11:0]  slot_count,
   output logic [5:0]   slot_same_word,
-  output logic [7:0]   placed_pixel,
   output logic [71:0]  placed_value,
   output logic         request_valid,
   output logic [1:0]   request_bank,
@@ -61,9 +60,8 @@ module sib_part_input (
     end
   end
 
-  // Slot fields for the adds one cycle after placement
+  // Slot values for the adds one cycle after placement
   always_ff @(posedge clk) begin
-    placed_pixel <= slot_pixel;
     placed_value <= slot_value;
   end
 

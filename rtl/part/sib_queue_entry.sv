@@ -1,8 +1,9 @@
 // One reorder queue entry: a word address and four pixel increments of 24-bit sum and
 // 8-bit count, laid out as in the bank word. In the placement cycle the entry compares its
 // word and count room with each slot, takes the counts of the slots placed in it, and takes
-// the word when it is opened. The sums of those slots are added one cycle later, from zero
-// for a new entry. The queue sees the stored increment with the slots still pending.
+// the word when it is opened. One cycle later the queue adds the sums of those slots in its
+// shared slot adders, and the entry stores the results. The queue sees the stored increment
+// and the slots still pending.
 module sib_queue_entry (
   input  logic         clk,
   input  logic         reset,
@@ -13,9 +14,10 @@ module sib_queue_entry (
   input  logic [11:0]  slot_count,
   input  logic         issue,
   input  logic         allocate,
-  input  logic [3:0]   slot_place,
-  input  logic [7:0]   placed_pixel,
-  input  logic [71:0]  placed_value,
+  input  logic [3:0]   slot_merge,
+  input  logic [3:0]   slot_fill,
+  input  logic [15:0]  placed_select,
+  input  logic [95:0]  placed_sum,
   output logic         valid,
   output logic [3:0]   slot_match,
   output logic [7:0]   word,
@@ -23,9 +25,9 @@ module sib_queue_entry (
   output logic [3:0]   pending
 );
 
-  logic        fresh;
   logic [3:0]  placed;
   logic [3:0]  slot_waiting;
+  logic [3:0]  pixel_high;
   logic [3:0]  pixel_room;
   logic [7:0]  count [4];
   logic [23:0] sum [4];
@@ -47,11 +49,14 @@ module sib_queue_entry (
   // A count c fits when c <= 255 - count, and 255 - count is the inverted count, so only
   // counts of 248 and above need the low bits compared.
   always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pixel_high[p] = count[p][7:3] == 5'b11111;
+    end
     for (int s = 0; s < 4; s++) begin
-      logic [7:0] current;
+      logic [1:0] pixel;
 
-      current = count[slot_pixel[2*s +: 2]];
-      pixel_room[s] = (current[7:3] != 5'b11111) | (slot_count[3*s +: 3] <= ~current[2:0]);
+      pixel = slot_pixel[2*s +: 2];
+      pixel_room[s] = ~pixel_high[pixel] | (slot_count[3*s +: 3] <= ~count[pixel][2:0]);
     end
   end
 
@@ -63,50 +68,55 @@ module sib_queue_entry (
 
   // Counts of the placed slots
   // The crossbar has merged equal pixels, so at most one slot on this word hits a pixel and
-  // an OR of the selected slot fields is enough. The add uses the waiting slot ahead of the
-  // placement, and the clock gate keeps a pixel whose slot went to another entry. A free
-  // entry is clocked whenever the bank has a slot, so its gate does not wait for the late
-  // decision to open it.
+  // an OR of the selected slot fields is enough. A waiting entry only takes merges and a
+  // free entry only fills, so the valid register picks the source and the merge add never
+  // waits for the opening of new entries. The clock gate takes the waiting slots, and a
+  // free entry is clocked whenever the bank has a slot, so no gate enable waits for the
+  // placement decision.
   assign open_ready = ~valid & (slot_hit != '0);
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       logic [2:0] waiting_count;
       logic [2:0] fill_count;
+      logic       pixel_placed;
 
       waiting_count = '0;
       fill_count = '0;
+      pixel_placed = 1'b0;
       count_enable[p] = open_ready;
       for (int s = 0; s < 4; s++) begin
         if (slot_pixel[2*s +: 2] == 2'(p)) begin
           waiting_count = waiting_count | (slot_count[3*s +: 3] & {3{slot_waiting[s]}});
-          fill_count = fill_count | (slot_count[3*s +: 3] & {3{slot_place[s]}});
-          count_enable[p] = count_enable[p] | slot_place[s];
+          fill_count = fill_count | (slot_count[3*s +: 3] & {3{slot_fill[s]}});
+          pixel_placed = pixel_placed | slot_merge[s];
+          count_enable[p] = count_enable[p] | slot_waiting[s];
         end
       end
-      if (allocate) begin
+      if (!valid) begin
         count_next[p] = {5'b0, fill_count};
-      end else begin
+      end else if (pixel_placed) begin
         count_next[p] = count[p] + {5'b0, waiting_count};
+      end else begin
+        count_next[p] = count[p];
       end
     end
   end
 
   // Sums of the slots placed in the previous cycle
+  // A free entry clears its sums whenever the bank has a slot, so a new entry starts from
+  // zero and its first adds need no mask. A free entry never has a slot pending.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic [17:0] value;
-
-      value = '0;
-      sum_enable[p] = fresh;
+      sum_next[p] = '0;
+      sum_enable[p] = open_ready;
       for (int s = 0; s < 4; s++) begin
-        if (placed[s] && placed_pixel[2*s +: 2] == 2'(p)) begin
-          value = value | placed_value[18*s +: 18];
+        if (placed[s] && placed_select[4*s + p]) begin
+          sum_next[p] = sum_next[p] | placed_sum[24*s +: 24];
           sum_enable[p] = 1'b1;
         end
       end
-      stored[32*p +: 32] = {sum[p] & {24{~fresh}}, count[p]};
-      sum_next[p] = stored[32*p+8 +: 24] + {6'b0, value};
+      stored[32*p +: 32] = {sum[p], count[p]};
     end
   end
 
@@ -116,7 +126,7 @@ module sib_queue_entry (
   always_comb begin
     fill_word = '0;
     for (int s = 0; s < 4; s++) begin
-      fill_word = fill_word | (slot_word[8*s +: 8] & {8{slot_place[s]}});
+      fill_word = fill_word | (slot_word[8*s +: 8] & {8{slot_fill[s]}});
     end
   end
 
@@ -124,7 +134,6 @@ module sib_queue_entry (
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= 1'b0;
-      fresh <= 1'b0;
       placed <= '0;
     end else begin
       if (allocate) begin
@@ -132,8 +141,7 @@ module sib_queue_entry (
       end else if (issue) begin
         valid <= 1'b0;
       end
-      fresh <= allocate;
-      placed <= slot_place;
+      placed <= slot_merge | slot_fill;
     end
   end
 

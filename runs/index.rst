@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, 10% on the macros and 30 ps of setup
+uncertainty, on placement-estimated wires and ideal clocks. Hold, overflow and
+DRC wait for the clock tree and routing. Area is placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - source
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01
+     - working tree before 37edad9, QUEUE_DEPTH 8
+     - sib_part
+     - detailed placement
+     - -903.1
+     - -4157
+     - not run
+     - not run
+     - not run
+     - 12,325
+   * - r02
+     - working tree before 145013e
+     - sib_top
+     - detailed placement
+     - -124.3
+     - -1.69
+     - not run
+     - not run
+     - not run
+     - 6,139
+   * - r03
+     - ba1d131, QUEUE_DEPTH 5
+     - sib_part
+     - detailed placement
+     - -153.5
+     - -154.6
+     - not run
+     - not run
+     - not run
+     - 8,211
+
+Records: :doc:`r01_part_first_placement`, :doc:`r02_top_first_placement`,
+:doc:`r03_part_depth5`.

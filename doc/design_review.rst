@@ -4,10 +4,13 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. The R rows come from that review and the
-S rows from a second review of the revised plan. Each finding was fixed in
-the plan, and the last column names the test or run that covers it. Test
-names are testbench runs (``test=...``), Murphi models (``bridge``, ``bank``),
-simulations and sign-off or layout checks.
+S rows from a second review of the revised plan. The M rows are faults that
+the Murphi model of the bridge found before its RTL was final, and the T row a
+fault that the testbench found in the RTL. Each finding was fixed in the plan
+or the RTL, or is stated in the specification, and the last column names the
+test or run that covers it. Test names are testbench runs (``test=...``),
+Murphi models (``bridge``, ``bank``), simulations and sign-off or layout
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +170,60 @@ simulations and sign-off or layout checks.
        the trajectory at varied start times. ``QUEUE_DEPTH`` is set from the
        worst of those runs.
      - reference model, ``test=workload``
+   * - M1
+     - A reset released before the other clock has seen it at two edges.
+       With ``rst_core_n`` short, a request raised as the reset ended was
+       performed twice. With ``rst_cfg_n`` short, the core side still held
+       the request from before the reset while the cfg side loaded the
+       fields of the next one.
+     - serious
+     - The minimum reset length is stated as a sequence: one edge of the
+       reset's own clock, the other domain's synchronizer, then two edges of
+       the other clock with the reset visible. That is about 21 ns for
+       ``rst_core_n`` and 9 ns for ``rst_cfg_n``, and 32 ns covers both.
+     - ``bridge``, ``test=reset_cfg`` and ``test=reset_core`` with 32 ns
+       resets
+   * - M2
+     - After a cfg reset the core side waited to see the request level low.
+       A request raised in the first cycle after the reset could be high
+       again before the core side saw the reset end, and the port
+       deadlocked.
+     - serious
+     - After a cfg reset the core side is ready at once, since that reset
+       clears the request level at its source. The RTL was changed to match.
+     - ``bridge``, ``test=reset_cfg`` with an access in the first cycle after
+       the reset
+   * - M3
+     - Without the rule of S3, a request level still in the core side's
+       synchronizer after a core reset was taken as a new request, and an
+       access already acknowledged ran a second time.
+     - serious
+     - After its own reset the core side ignores the request level until it
+       has seen it low once (the rule of S3, confirmed by the model).
+     - ``bridge``, ``test=reset_core``
+   * - M4
+     - An access performed just before ``rst_core_n`` fell has its
+       acknowledge in the synchronizer, so ``cfg_ack`` can still rise up to
+       3 ``clk_cfg`` edges after the reset started, for a write that the
+       reset then undoes.
+     - moderate
+     - None in the design, since the acknowledge is already on its way. The
+       specification states it under the core reset.
+     - ``bridge``, ``test=reset_core``
+   * - M5
+     - A reset on the cfg side's request field registers let a request
+       outstanding at ``rst_cfg_n`` run with cleared fields, and a reset on
+       the core side's read-data register returned cleared data for a read
+       acknowledged as ``rst_core_n`` fell.
+     - serious
+     - Neither register has a reset. ``cfg_rdata`` is forced to 0 while
+       ``cfg_ack`` is low, so the unreset data never shows at the port.
+     - ``bridge``
+   * - T1
+     - A dwell whose first sample was captured at the edge at which
+       ``ctl_ready`` rises was discarded as not ready, where the
+       specification accumulates it.
+     - moderate
+     - The RTL's ready qualifier of the lane pairs was one cycle late, and
+       was corrected.
+     - ``test=reset_core``

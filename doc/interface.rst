@@ -641,12 +641,14 @@ Core reset alone
   ``cfg_rdata`` until ``cfg_req`` is seen low. A request not yet acknowledged
   is held, and the block performs it after the core leaves reset, so a write
   then lands after the reset. Its ``cfg_ack`` rises within 20 ``clk_cfg``
-  cycles after ``rst_core_n`` rises. ``cfg_ack`` does not rise while the cfg side
-  sees the core in reset. The core reset reaches the cfg side through a
-  synchronizer, so an access performed in the last cycles before
-  ``rst_core_n`` fell can still be acknowledged within 3 ``clk_cfg`` cycles
-  after it fell. Such a write was performed before the reset, which then
-  cleared it.
+  cycles after ``rst_core_n`` rises. ``cfg_ack`` does not rise while the cfg
+  side sees the core in reset.
+* The core reset reaches the cfg side through a synchronizer, and the
+  acknowledge of an access performed in the last cycles before
+  ``rst_core_n`` fell may already be in its own synchronizer. ``cfg_ack`` can
+  then still rise up to 3 ``clk_cfg`` edges after ``rst_core_n`` fell. A
+  register write acknowledged this way was performed before the reset, and
+  the reset has undone it.
 
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -662,7 +664,7 @@ Register port reset alone
   registers and counters.
 * A request that is high while ``rst_cfg_n`` is low, or raised in the first
   cycle after it rises, is taken when the cfg side leaves reset, as if raised
-  then.
+  then, and completes like any other.
 
 Both resets
 ~~~~~~~~~~~
@@ -693,45 +695,30 @@ Minimum reset length
 
 Each reset must stay low for at least 32 ns, which is 8 ``clk_cfg`` cycles
 and about 34 ``clk_core`` cycles. A shorter pulse has no specified outcome.
-The length covers the longest chain of steps that a reset has to finish
-before it ends. Each step through a two-flop synchronizer counts one edge to
-align and two for the flops.
+Both clocks must run during the reset.
 
-Core reset:
+A reset must last until both domains have acted on it. After the pin falls
+that takes one edge of the reset's own clock, then up to three edges of the
+other clock for its synchronizer (one to align and two for the flops), then
+two more edges of the other clock with the reset visible there.
 
-================================================  =========  =====  =======
-Step                                              Clock      Edges  ns
-================================================  =========  =====  =======
-Core flops reach reset, through the registered    clk_core   12     11.4
-copy into the partitions, a clock-gate latch and
-the deepest gated pipeline
-Core reset seen by the cfg side                   clk_cfg    3      12.0
-Cfg side lowers its request level                 clk_cfg    1      4.0
-Core side sees the request level low              clk_core   3      2.9
-Longest chain (last three steps)                                    18.9
-================================================  =========  =====  =======
+==============  ========================  ===========================  ======
+Reset           Own clock                 Other clock                  Needed
+==============  ========================  ===========================  ======
+``rst_core_n``  1 ``clk_core`` edge,      3 + 2 ``clk_cfg`` edges,     21 ns
+                1.0 ns                    20.0 ns
+``rst_cfg_n``   1 ``clk_cfg`` edge,       3 + 2 ``clk_core`` edges,    9 ns
+                4.0 ns                    4.8 ns
+==============  ========================  ===========================  ======
 
-Register port reset:
-
-================================================  =========  =====  =======
-Step                                              Clock      Edges  ns
-================================================  =========  =====  =======
-Cfg flops reach reset, through a clock-gate       clk_cfg    3      12.0
-latch
-Cfg reset seen by the core side                   clk_core   3      2.9
-Core side clears its acknowledge level and        clk_core   2      1.9
-cancels a pending access
-Cfg side's acknowledge synchronizer flushes       clk_cfg    3      12.0
-Longest chain (last three steps)                                    16.8
-================================================  =========  =====  =======
-
-The core reset must last until the cfg side has seen it and withdrawn its
-request, or each side could wait for the other. The register port reset must
-last until the cfg side sees a low acknowledge level, or it could take a stale
-acknowledge for its next request. 32 ns leaves 13 ns of margin over the
-longer chain. The clear of the banks is
-not part of the reset. It starts when the core leaves reset and ends with
-``ctl_ready``.
+If ``rst_core_n`` ends sooner, a request raised as it ends can be performed
+twice. If ``rst_cfg_n`` ends sooner, the core side can still hold the request
+from before the reset while the cfg side loads the fields of the next one.
+The core flops reach their reset values within 12 ``clk_core`` edges
+(11.4 ns), through the registered copy into the partitions, a clock-gate
+latch and the deepest gated pipeline, well inside the 21 ns. 32 ns leaves
+11 ns of margin over the longer need. The clear of the banks is not part of the reset. It
+starts when the core leaves reset and ends with ``ctl_ready``.
 
 Test mode
 ---------

@@ -12,9 +12,10 @@ hit count of each pixel. The block is built in ASAP7 for 1.05 GHz at SS,
 The block is one top level, ``sib_top``, with four copies of one hardened bank
 partition, ``sib_part`` (``u_part0`` to ``u_part3``). What is seen at the
 ports and registers is specified in the interface document. This plan
-describes how the block is built and derives its sizes and margins. Figures
-that depend on the first synthesis or on the reference model are marked
-*[to be filled]* with the formula that gives them.
+describes how the block is built and derives its sizes and margins. Measured
+figures name the run that gave them (r01 to r04, as in the run records).
+Figures through the SRAM macros rest on their typical-only models and are
+estimates.
 
 Block overview
 --------------
@@ -63,8 +64,9 @@ Edge       Stage
            off-tile and not-ready checks
 4          crossbar compares of the four pixels
 5          merged slots in the slot bus register
-6 + k      slots in the input register of partition k
-7 + k on   queue insertion, then issue, read and write in the bank
+6 + k      slots in the input register of partition k, placed in the
+           bank queues in the cycle that follows
+7 + k on   entries in the queues, then issue, read and write in the bank
 =========  ===============================================================
 
 The readout rules of the interface document assume at least three registers
@@ -118,9 +120,9 @@ whole raster order). The partition must still be correct for requests to
 different banks in consecutive cycles, since nothing at its ports prevents
 them.
 
-A slot captured by the partition input register at edge T is in its queue,
-merged or dropped from edge T + 1 on. The partition RTL chooses its internal
-depth and the reference model mirrors it.
+A slot captured by the partition input register at edge T is placed by the
+queue rules below in cycle T, so it is in its queue, merged or dropped at edge
+T + 1. The reference model follows the same timing.
 
 Units
 -----
@@ -183,7 +185,9 @@ Bank partition
 ~~~~~~~~~~~~~~
 
 Inputs enter on the north edge and outputs leave on the south edge. All
-ports are registered inside the partition edge.
+ports are registered inside the partition edge, ``part_id`` included, since
+it feeds the slot decode and would otherwise add a top-level wire to the
+queue paths (r01).
 
 ==================  ====  =====  ==================================================
 Port                Dir   Width  Meaning
@@ -210,10 +214,10 @@ A word of a bank is 128 bits. Pixel j sits at [32j+31:32j] as a 24-bit sum in
 [32j+31:32j+8] and an 8-bit count in [32j+7:32j].
 
 **Queue.** Each bank has a circular queue of ``QUEUE_DEPTH`` entries, issued
-oldest first. An entry holds a word address, four pixel increments (24-bit sum
-and 8-bit count each, 136 bits in all) and a valid bit. The slots of one
-cycle for bank b are taken in slot order 0 to 3, and each follows the first
-rule that applies:
+oldest first, with one-hot head and tail pointers. An entry holds a word
+address, four pixel increments (24-bit sum and 8-bit count each, 136 bits in
+all) and a valid bit. The slots of one cycle for bank b are taken in slot
+order 0 to 3, and each follows the first rule that applies:
 
 1. If a waiting entry holds the slot's word and its count for the slot's
    pixel plus the slot's count stays at or below 255, the slot is added into
@@ -227,28 +231,45 @@ rule that applies:
 4. Otherwise the slot is dropped and ``drop_count`` grows by its count.
 
 The crossbar has merged equal pixels, so no pixel field takes two adds in one
-cycle. A beamlet that stays on one word for many cycles costs one entry for
-its whole stay, so the load on a bank is the number of distinct words that
-reach it.
+cycle. The counts are added in the placement cycle, so that the room check of
+each slot sees the slots before it. The sums follow one cycle later in one
+adder per slot lane and bank, which reads the target pixel field of the
+entry and writes the result back. This keeps the 24-bit adders out of the
+entries.
+
+A beamlet that stays on one word for many cycles needs two entries, not one.
+In the cycle in which its entry is issued, its next hit cannot join that
+entry and opens a new one, and the entry freed by the issue can be reused only
+in the next cycle. The load on a bank is still the number of distinct words
+that reach it, not the number of hits.
 
 **Read-modify-write pipeline.** Each bank owns one ``fakeram_256x128``, a
-single-port macro with registered read data. An entry issued at edge t reads
-its word in the R slot at t and writes it back in the W slot at t + 1. A bank
-makes at most one access at an edge. The accumulate path takes one
-cycle, from the macro's read data through the forward select, four 24-bit
-adds and the count check to ``wd_in``. For each pixel the new count is the old
-count plus the increment. If it would pass 255 the pixel keeps its old sum and
+single-port macro with registered read data. The queue head moves into an
+issue register when that register is empty or being emptied. Each cycle the
+pipeline chooses the single access of the next edge, in this order: the clear
+sweep, a readout read or clear, the write that follows an accumulate read, or
+the entry in the issue register. An entry issued at edge t reads its word in
+the R slot at t and writes it back in the W slot at t + 1. With the issue
+register and the write in progress, a bank holds up to ``QUEUE_DEPTH`` + 2
+entries that have been accepted and not yet written.
+
+The accumulate path takes one cycle, from the macro's read data through the
+read-or-forward select, four 24-bit adds and the count check to ``wd_in``.
+The select and the clear are driven from registers, and the increments come
+from a register loaded one cycle ahead, so only the adds and the count check
+wait for the read data. For each pixel the new count is the old count plus
+the increment. If it would pass 255 the pixel keeps its old sum and
 count and ``saturate_count`` grows by the increment's count. Otherwise the sum
 and count take the new values. Because a count never passes 255, a sum
 cannot pass 255 x 65535, which fits in 24 bits.
 
 **Forwarding.** A forward register holds the word address and data of the
-last write to the macro, both accumulate writes and readout clears. When the
-head entry's word equals the word written at t + 1, the entry is issued as a
-W-only access at t + 2 that takes the forward register in place of read data.
-A run of entries for one word then costs one cycle each. The readout's R slot
-ends any forwarding on its word, and its zero write becomes the new forward
-value, so an accumulate right after a clear starts from zero.
+last write to the macro. Every write updates it: accumulate writes, the clear
+sweep and readout clears. Whenever the word in the issue register equals the
+last written word, the entry is issued as a W-only access that takes the
+forward register in place of read data. A run of entries for one word then
+costs one cycle each. A readout clear becomes the new forward value, so an
+accumulate right after a clear starts from zero.
 
 **Readout slots.** The bank reserves its slots by the partition timing
 contract above. A bank serves a readout in 2 of every 4 cycles while its rows
@@ -258,13 +279,20 @@ exactly one of the outgoing tile and the next, decided by its queue position.
 **Clear after reset.** When ``rst_core`` falls, each bank writes zero to
 words 0 to 255, one per cycle, and ``ready`` rises when all four are done. No
 slot or read request is sent before that, because the top discards dwells
-and ignores readout starts while ``ctl_ready`` is low.
+(counted as not ready) and ignores readout starts while ``ctl_ready`` is low.
+The top ANDs the four ``ready`` outputs one register per channel along the
+south strip, so ``ctl_ready`` rises four cycles later than a single AND would
+give. In simulation it rises 264 cycles after ``rst_core_n``, inside the
+interface document's window of 256 to 300 cycles.
 
 **Status.** ``drop_count``, ``saturate_count`` and ``ready`` are registered at
 the partition edge. ``drop_count`` needs 5 bits for up to 16 dwells, four
 slots of up to four merged dwells. ``saturate_count`` needs 12 bits because
 four banks can each discard four pixel increments of up to 255 dwells in one
-cycle (4 x 4 x 255 = 4,080).
+cycle (4 x 4 x 255 = 4,080). The top adds the partitions' totals one channel
+at a time along the south strip, so DROPPED_DWELLS and SATURATED_DWELLS count
+an event 1 to 3 cycles after the partition reports it. The interface
+document's rules for counters at rest and around a clear allow for that.
 
 Readout sequencer and return bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,14 +318,17 @@ written with the same values. The count of each pixel addresses its table at
 edge 8, the sum is held while the table reads, and a two-stage multiplier
 forms the full 24 x 32 bit product. The rounded and clamped result of the
 interface document is loaded into the ``pix_data`` register at edge 12. The
-bits of the product
-below 2^31 matter only through their carry, but they do change the result
-near the rounding point, so none are dropped. ``pix_data`` is loaded with 0
-when no word is valid.
+bits of the product below 2^31 matter only through their carry, but they do
+change the result near the rounding point, so none are dropped. The
+multiplier recodes the reciprocal in radix-4 Booth digits. ``pix_data`` is
+loaded with 0 when no word is valid.
 
 The tables are single-port, so a register access to them starts only while
-no readout runs. An access that starts in the cycle a readout is accepted
-ends long before the first look-up at edge 9.
+no readout runs. The register block sits in the north-west corner, about
+630 um of wire away, so the table request and the read data are registered
+beside the tables (r02), and a table access takes 5 core cycles. An access
+that starts in the cycle in which a readout is accepted reaches the tables at
+edge 3, well before the first look-up at edge 8.
 
 Register port and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,14 +362,74 @@ The reset rules need the most care.
   performed it just before the reset, the reset has cleared its effect, so
   it takes effect once in the state after the reset.
 * After a core reset the core side ignores a request level until it has seen
-  it low once, so a request from before the reset is not taken twice.
-* The core side's read-data register has no reset and no clock gate. A read
-  acknowledged across the start of a core reset then still returns stable
-  data.
+  it low once. Otherwise a level still in its synchronizer from before the
+  reset would run an acknowledged access a second time.
+* After a cfg reset the core side is ready at once, because the cfg reset
+  clears the request level at its source. If the core side waited to see the
+  level low, a request raised in the first cycle after the reset could be
+  high again before the core side saw the cfg reset end, and each side would
+  wait for the other.
+* An access that the core performed just before a core reset may still have
+  its acknowledge in the synchronizer. ``cfg_ack`` can then rise up to 3
+  ``clk_cfg`` edges after ``rst_core_n`` falls, and a register write
+  acknowledged this way has been undone by the reset.
+* The cfg side's request field registers and the core side's read-data
+  register have no reset and no clock gate. A reset of the fields would let a
+  request outstanding at ``rst_cfg_n`` run with cleared fields, and a reset of
+  the read data would return cleared data for a read acknowledged as
+  ``rst_core_n`` falls.
+* ``cfg_rdata`` is 0 whenever ``cfg_ack`` is low, after a reset and for a
+  write, so the unreset read data is never visible at the port.
 
-Both the bridge and the bank pipeline are model-checked in Murphi (models
-``bridge`` and ``bank``). What the models leave out and what they found is
-*[to be filled from the model runs]*.
+Protocol models
+~~~~~~~~~~~~~~~
+
+The bridge and one bank pipeline are model-checked in Murphi with rumur
+(``make model``, C compiled with -O2 -mcx16). In the bridge model each rule is
+one edge of one clock, so the two domains interleave freely, either reset pin
+may fall at any time, and the first flop of every synchronizer may keep its
+old value for one edge. The bank model steps one bank edge by edge with its
+queue, forward register, readout slots and count saturation, and checks that
+every hit ends in exactly one place, that no edge has two accesses, and that
+the queue drains when hits stop, with and without readouts.
+
+=======================================  ==========  ======  ======
+Model                                    States      Time    Result
+=======================================  ==========  ======  ======
+bridge, three request tags               186,118     11 s    pass
+bank, depth 2, count saturating at 3     1,592,952   136 s   pass
+bank, depth 3, count saturating at 2     2,247,605   241 s   pass
+=======================================  ==========  ======  ======
+
+The depth-3 run is an optional target outside ``make model``. To check that
+the models can fail, we broke each on purpose, and every break was caught.
+
+========================================================  ==============================
+Break                                                     Reported
+========================================================  ==============================
+no request drop on the cfg side during a core reset       deadlock
+bank starts an accumulate read at T + 1                   two accesses on one edge
+forward register ignores readout clears                   hit counted twice
+hit added into the entry being issued                     hit lost
+========================================================  ==============================
+
+The bridge model also caught a one-cycle ``cfg_ack`` and a cfg side that
+takes a request while ``cfg_ack`` is high. Several of the reset rules above
+came out of these models, and each has a testbench run that covers it (see
+the design review).
+
+The models leave these out:
+
+* Bridge. There is no clock ratio. The edges of the two clocks interleave
+  in any order, and reset lengths are counted in edges, not time. A request
+  is a tag with no contents, kind or address. The wait of a table access
+  during a readout is an arbitrary delay. ``test_mode`` is not modelled, and
+  metastability lasts at most one edge.
+* Bank. Only counts are modelled, not sums, and in the default run a slot
+  carries a single hit. The input register, the clear sweep, the reset
+  and the read-data register shared by the four banks are left out. The drain
+  check looks at word 0 of a readout only, and starvation under back-to-back
+  readout requests is not checked.
 
 Resets
 ~~~~~~
@@ -355,11 +446,12 @@ scan flop with an asynchronous reset. Only the reset synchronizers use
 asynchronous flops, and they stay out of the scan chains.
 
 Each reset must be low for at least 32 ns. The interface document derives
-this from the steps the reset has to finish: the synchronizers in both
-clocks, a clock-gate latch, the deepest gated pipeline and the other domain's
-detection of the reset. The core side's part assumes that each core flop
-reaches its reset value within 12 core edges of the synchronized reset. The
-RTL must keep to that, including the registered copy into the partitions.
+this from the bridge model. After the pin falls the reset needs one edge of
+its own clock, then the other domain's synchronizer and two more edges of the
+other clock with the reset visible there, about 21 ns for ``rst_core_n`` and
+9 ns for ``rst_cfg_n``. The core flops must also reach their reset values
+within 12 core edges of the synchronized reset, including the registered copy
+into the partitions, a clock-gate latch and the deepest gated pipeline.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -386,8 +478,13 @@ passes between the two clocks. No chain ends on the first stage of a
 synchronizer. In the shift mode both clocks run at 10 ns, ``test_mode`` holds
 the synchronized resets inactive and opens the clock gates, and ``scan_en``
 goes to the scan flops without a register and is timed to reach them within
-7 ns. The chain length is the flop count of a level divided by four
-*[to be filled from the first synthesis]*.
+7 ns.
+
+Each partition has four chains of about 1,273 flops each (r03), stitched in
+bands from north to south. At the top, chains 0 to 2 hold the ``clk_core``
+flops and chain 3 holds only the 82 ``clk_cfg`` flops. The kit's scan flop
+(SDFH) has only an inverted output, so the chains invert at every stage, and
+the scan shift simulation expects that.
 
 Memories
 --------
@@ -433,53 +530,82 @@ A readout takes 2 of every 4 slots of a bank while that bank's rows stream, and
 512 of its 4,096 cycles over a whole tile, 12.5%. Readouts run during the
 trajectory in the sizing runs, so their load is counted.
 
-The reference model generates the 40,000-cycle four-beamlet Lissajous
-trajectory at minimum dwell, and runs the same map, merge, queue and slot
-rules, with readouts started during the trajectory at varied times. It reports
-each bank's entry high-water mark and the smallest depth with no drop over all
-runs.
+The reference model generates the workload and runs the same map, merge,
+queue and slot rules as the RTL. The workload is 40,000 cycles of four
+beamlets on one Lissajous path. The x period is 533 cycles and the y period
+3,911 cycles, so the peak speed is 0.75 pixel a cycle. Each beamlet is a
+quarter of the x period and three tenths of the y period ahead of the one
+before. The sweep turns 0.04 pixel inside the tile edges, so every dwell lands
+in the tile and loads the banks. The registers are set as follows.
 
-The trajectory keeps its dwells in the tile, so that all of them load the
-banks. A sine sweep dwells longest at its turning points, and over 40,000
-cycles a corner pixel collects about 500 dwells. The readouts during the run
-clear the tile, so what matters is the largest count a pixel reaches between
-two clears, which the model's hit histogram gives *[to be filled]*. A pixel
-that passes 255 would discard dwells as saturated, not dropped, and those
-dwells still pass through the queues.
+=================  ===============  =======================================
+Register           Value            Meaning
+=================  ===============  =======================================
+DELAY              16               samples 16 cycles behind the position
+DWELL              0x502            N = 2, shift 5
+PIXEL_SHIFT        4                16 position steps a pixel
+ORIGIN             0x0A501230       origin_x 0x1230, origin_y 0x0A50
+RECIPROCAL         0xFFFFFFFF       every entry, so a pixel reads its sum
+=================  ===============  =======================================
 
-* Worst high-water mark over the runs: *[to be filled from the reference
-  model]* entries.
-* Smallest depth with no drop: *[to be filled from the reference model]*.
-* ``QUEUE_DEPTH``: *[to be filled]*, at least the depth above and within 4 to
-  16, chosen as below.
+Readouts start at input cycles 2,900, 7,290, 12,020, 16,230, 21,210, 25,680,
+29,980 and 34,840, and a last one at 40,216 reads what is left after the
+queues drain. The model also runs the trajectory without readouts and with
+the readouts moved to four other start phases.
+
+==========================================  ===============================
+Result                                      Value
+==========================================  ===============================
+dwells                                      160,000
+sum of the dwell values, all read out       16,686,428
+most hits on one pixel in one tile          125
+queue high-water mark of each bank          4 or 5
+smallest depth with no drop, in every run   5
+dwells dropped at depth 4, with readouts    37
+==========================================  ===============================
+
+No pixel comes near 255 hits between two readouts, so the workload has no
+saturated dwell. ``QUEUE_DEPTH`` is therefore 5 (see Sizes).
 
 Sizes
 -----
 
 The specification's estimate is 23,000 cells per partition and 16,000 at the
-top, 108,000 in all. ``QUEUE_DEPTH`` moves the size most. Each bank queue
-holds 137 flops per entry, so the queues of a partition hold
-4 x 137 x ``QUEUE_DEPTH`` flops, 4,384 at a depth of 8, before the adders and
-comparators that serve each entry. At the first synthesis we count the cells
-and set ``QUEUE_DEPTH`` within 4 to 16 to come nearest 23,000 per partition,
-never below the smallest depth with no drop.
+top, 108,000 in all. The design is about twice that. The counts below come
+from ORFS synthesis of the flat level, with LVT and RVT cells and the buffers
+that synthesis inserts. The second partition RTL (shared slot adders,
+pipelined placement) has so far been counted only in a quick synthesis
+estimate, and run r04 gives its flow count.
 
-===========================  ===========================================  ================
-Figure                       Formula                                      Value
-===========================  ===========================================  ================
-partition cells              synthesis                                    *[to be filled]*
-partition cell area A_p      synthesis, taps included                     *[to be filled]*
-top cells                    synthesis                                    *[to be filled]*
-top cell area A_t            synthesis                                    *[to be filled]*
-logic strip width W_s        A_p / (0.54 x 172.8 um)                      *[to be filled]*
-partition width W_p          W_s + 2 x (16.72 um + h), h = 2 um halo      *[to be filled]*
-die width                    30 + 4 W_p + 3 x 12 + 40 um                  *[to be filled]*
-die height                   172.8 + 2 x 12 um, plus the core margins     about 200 um
-===========================  ===========================================  ================
+===============  ========================  ==============================
+``QUEUE_DEPTH``  ``sib_part``, first RTL   ``sib_part``, second RTL
+                                           (estimate)
+===============  ========================  ==============================
+4                40,485                    not counted
+5                49,321 (r03)              42,121
+8                67,115 (r01)              59,476
+16               121,188                   not counted
+===============  ========================  ==============================
 
-The first estimate of W_s, 32 to 42 um, corresponds to 2,950 to 3,900 um2 of
-cells per partition. It gives W_p of 69 to 79 um and a die 382 to 423 um
-wide.
+``sib_top`` alone, with the partitions as black boxes, has 32,781 cells after
+ORFS synthesis, 1,684 of them buffers, and 26,765 in a quick estimate without
+those buffers. The four exact 24 x 32 multipliers of the normalizer are about
+12,700 of them.
+
+Two things put the design above the estimate. First, a queue entry must take
+up to four hits in a cycle. Each entry compares its word with all four slots,
+checks the room left in the pixel count for each slot, and selects which
+slot's increment goes into each pixel field. Each step of depth adds about
+5,800 cells to a partition with the second RTL (6,700 with the first), about
+1,450 per bank entry, of which only 137 are the entry's own flops. Second,
+the normalizer forms the full product, because the specified rounding
+depends on the carry out of every low bit, and its multipliers alone are
+close to the whole top estimate. At depth 5 the second RTL's estimate gives
+4 x 42,121 + 32,781 = 201,265 cells, 1.9 times the specification's figure.
+
+``QUEUE_DEPTH`` is set to come nearest the planned size, but never below the
+smallest depth with no drop. That depth is 5, and every allowed depth is
+already above 23,000 cells, so ``QUEUE_DEPTH`` is 5.
 
 Floorplan
 ---------
@@ -487,24 +613,53 @@ Floorplan
 Outline and columns
 ~~~~~~~~~~~~~~~~~~~
 
-The die is a rectangle about 400 x 200 um, twice as wide as tall. From west
-to east it holds the front end column (about 30 um), the four partitions in
-one row with a 12 um channel between neighbours, and the normalizer column
-(about 40 um). A 12 um strip runs along the north edge and another along the
-south edge, above and below the partitions. The partitions are 172.8 um tall
-(640 rows of 0.27 um).
+From west to east the die holds the front end column, the four partitions in
+one row with a channel between neighbours, and the normalizer column. A 12 um
+strip runs along the north edge and another along the south edge, above and
+below the partitions. The partition core is 172.8 um tall (640 rows of
+0.27 um) and sits 2.16 um inside the partition's die edges north and south.
+Positions step in 0.432 um, a common multiple of the site and the M3 and M5
+pitches, so the channels are 11.664 um, the 12 um limit rounded down to
+that step.
+
+The sizes follow from the partition's cell area. The figures are those of
+r03, the first partition RTL at depth 5.
+
+=======================  ===============================================  =============
+Figure                   Formula                                          r03
+=======================  ===============================================  =============
+partition cell area A_p  synthesis, after the scan swap                   6,654 um2
+strip width W_s          (1.04 A_p + tap area) / (0.54 x 172.8 um)        74.97 um
+partition width W_p      W_s + 2 x (16.72 + 2.16) um, rounded up          112.752 um
+partition height         172.8 + 2 x 2.16 um                              177.120 um
+die width                30.24 + 4 W_p + 3 x 11.664 + 40.176 um,          556.848 um
+                         rounded up
+die height               177.12 + 2 x 12 um                               201.120 um
+=======================  ===============================================  =============
+
+The factor 1.04 allows for the cells that timing repair adds after the
+floorplan is sized, and the tap area is that of 2,560 tap cells.
+
+The die is 2.77 times as wide as tall, against the requirement's "about
+twice". The partitions are 112.752 um wide rather than the 70 to 80 um
+planned, because their cell count is about twice the estimate. The outline
+will follow the final partition area. With the second RTL the partition area
+shrinks, and the die narrows by four times the change in strip width.
 
 The front end column holds the lane port registers, the two delay-line macros
 beside the lane pins, the integrators, the pixel map, the crossbar, the
 readout sequencer and, at its north end, the register port, the bridge and
-the control registers. The macros are mirrored so that their pins face east
-into the column's logic. The one for lanes 0 and 1 sits in the north half
-next to those pins, and the one for lanes 2 and 3 in the south half.
+the control registers. The macros stand 4.32 um inside the core edge, so that
+lane pins behind them can reach the logic over them on M6, and are mirrored
+so that their pins face east into the column's logic. One sits just north of
+the middle of the die and the other just south of it.
 
 The normalizer column holds the four tables stacked along the east edge
 (4 x 42.0 = 168 um), pins facing west into the logic, which holds the last
-return register, the multipliers and the ``pix_`` registers. The ``pix_``
-pins reach the registers on M6 over the tables.
+return register, the multipliers, the table request and read-data registers
+and the ``pix_`` registers. The ``pix_`` pins reach the registers on M6 over
+the tables. The top's macros have keep-outs of 2.16 um east and west and
+1.08 um north and south.
 
 Each channel holds the registers of the buses that cross it. The slot bus
 and request registers sit at its north end and the return and status
@@ -527,39 +682,46 @@ M6     horizontal  0.064       187
 Total                          437
 =====  ==========  ==========  ================
 
-The busiest section of the north strip lies west of ``u_part0``. It carries
-the slot bus (144), the read request (13), the partitions' scan inputs and
-outputs (32), ``scan_en``, ``test_mode`` and ``rst_core`` (3), 192 nets or
-44% of the tracks. The south strip carries the return bus (128 and the valid
-bit) east and the status of the partitions (18 bits each) west to the
-counters. Its busiest section, over ``u_part0``, holds 129 + 4 x 18 = 201
-nets, 46%. The status bits pass one register per channel like the buses.
-The top's supply straps in the strips take a share of these tracks,
-*[to be filled from the grid design]*. M2 is left to the cells.
+The top's M6 supply straps, a 0.288 um pair every 5.4 um, take about 27 of
+the M6 tracks in a strip, which leaves about 410. M2 is left to the cells.
 
-The channels are 12 um wide, the specification's maximum. Each holds about 157
-register bits at the north end and 129 at the south end, with the return
-merge and the status registers. Their cell area is *[to be filled from the
-first synthesis]*.
+The busiest section of the north strip lies west of ``u_part0``. It carries
+the slot bus (144), the read request (13), the partitions' scan inputs (16),
+the four registered copies of the core reset, ``scan_en`` and ``test_mode``,
+179 nets or 44% of the free tracks. The south strip carries the return bus
+(128 and the valid bit) east, and the partitions' scan outputs (16) and the
+status west. The status totals are summed one channel at a time, so the strip
+carries one running total of 22 bits (7 for drops, 14 for saturation and the
+ready AND) instead of four partitions' 18 bits. Its busiest section, over
+``u_part0``, holds about 167 nets, 41%.
+
+Each channel holds about 157 register bits at the north end and 151 at the
+south end, with the return merge, the status adders and the ready AND. Their
+cell area has not been measured apart from the rest of the top.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
 The four macros of a partition stand in two columns of two, along its west and
 east edges, flush with its north and south core edges. The 84.0 um macros
-leave 4.8 um between the two of a column. The east column is placed R0 and the
-west column mirrored (MY), so the pins of all four macros face a central logic
-strip, and each bank's pipeline sits beside the pins of its macro. The strip
-width W_s is set from the first synthesis as above. Partition utilization is
-cell area, taps included and fill excluded, over the core area less the macros
-and their halos, and its target is 54%.
+leave 4.8 um between the two of a column, which the 2.4 um keep-outs north and
+south of each macro fill. Toward the strip the keep-out is 2.16 um. The east
+column is placed R0 and the west column mirrored (MY), so the pins of all four
+macros face a central logic strip, and each bank's pipeline sits beside the
+pins of its macro.
+
+Partition utilization is cell area, taps included and fill excluded, over the
+core area less the macros and their keep-outs, and its target is 54%. After
+placement r03 reached 58.3%, because timing repair added 16.6% to the cell
+area where the floorplan allowed 4%. The floorplan check fails on it, and the
+utilization stays open until the second partition RTL is placed (r04).
 
 The partition's inputs are on its north edge and its outputs on its south
-edge, on M3 and M5 over the logic strip, with the clock pin at the middle of
-the north edge. That puts 171 pins on the north edge (slot bus, request,
-scan, test and reset pins, ``part_id`` and the clock) and 147 on the south
-edge. At W_s = 32 um these fit on the two layers at a pin pitch of about
-0.37 um on each. The supply pins are on M6.
+edge, on M3 and M5 over the logic strip, with the clock pin on M5 at the
+middle of the north edge. That puts 167 pins on the north edge (slot bus,
+request, scan inputs, test and reset pins, ``part_id`` and the clock) and 151
+on the south edge. Over a strip of about 75 um they stand about 0.9 um apart
+on each layer. The supply pins are on M6.
 
 Pins of the top
 ~~~~~~~~~~~~~~~
@@ -567,24 +729,26 @@ Pins of the top
 =====  ==================================================  =====  ======
 Edge   Pins                                                Count  Layers
 =====  ==================================================  =====  ======
-west   ``lane_``, lanes 0 and 1 north, 2 and 3 south       228    M4, M6
-east   ``pix_``                                            66     M6
-north  ``cfg_``, ``ctl_``, ``scan_``, ``test_mode``,       127    M5, M7
-       resets and ``clk_cfg``, above the front end
-north  ``clk_core``, near the middle                       1      M7
+west   ``lane_``                                           228    M4, M6
+east   ``pix_``                                            66     M4, M6
+north  ``cfg_``, ``ctl_``, ``scan_``, ``test_mode``,       127    M3, M5
+       resets and ``clk_cfg``, above the front end and
+       the first channel
+north  ``clk_core``, at the middle                         1      M5
 =====  ==================================================  =====  ======
 
 Clocking
 --------
 
-``clk_core`` enters on the north edge near the middle. A trunk along the north
+``clk_core`` enters on the north edge at the middle. A trunk along the north
 strip feeds the front end, a branch down each channel for its registers, the
 clock pin of each partition and the normalizer column. The top tree counts
 each partition's insertion delay from its timing view, so that the channel
 registers and the partition port registers on either side of a boundary are
 balanced. The port registers of each interface are fed from one branch, to
 hold their skew within the sign-off limit. ``clk_cfg`` clocks only the cfg
-side of the bridge and its synchronizers, next to its pin.
+side of the bridge and its synchronizers, next to its pin. The clock tree has
+not been built yet, so the figures in this section are the plan.
 
 Inside a partition the four macro clock pins are on an early branch taken off
 near the partition clock pin, ahead of the register tree. The offset between
@@ -607,12 +771,20 @@ and sees none of it, and paths from the macros into registers gain it.
 Power grid and IR drop
 ----------------------
 
-Each partition has M1 and M2 followpins and straps on M5 and M6. The M5 straps
-also run over the macros to reach their M4 supply stripes. The partition's
-supply pins are on M6. The top adds M7 straps over the whole die, joined to
-the partitions' M6 pins and to the top's cells, and an M8 and M9 mesh fed at
-points on M9 in a regular grid that stands for the bumps. Each bump is a
-pad-sized group of feed points rather than one point.
+Each partition has M1 and M2 followpins, and straps on M5 (0.12 um) and M6
+(0.288 um) in VDD and VSS pairs every 5.4 um. The M5 straps also run over the
+macros to reach their M4 supply stripes. The partition's supply pins are on
+M6. The top has the same rails and M5 and M6 straps for its own cells, M7
+straps (0.544 um every 10.8 um) over the whole die joined to the partitions'
+M6 pins, and an M8 and M9 mesh of 1.6 um straps every 10.8 um. The top has no
+supply pins. It is fed on M9 at bumps on a 50 um grid, alternating VDD and
+VSS, and each bump feeds the M9 straps of its supply under a 16 um pad at
+points 2 um apart.
+
+Two via arrays are set by hand. The M6 to M7 vias use a cut pitch of
+0.078 um, because the stock arrays stand 34 nm apart, under the deck's 45 nm.
+The M8 to M9 vias use 0.114 um, because the stock arrays fail the GDS wire
+check.
 
 The static drop limit is 3% per rail, 21 mV of the 0.70 V supply at the
 typical corner. Drops of the two levels add, so we split it 0.5% (3.5 mV)
@@ -623,12 +795,13 @@ from the feed points, while a partition's only crosses its straps.
 ===========  =================  ======================  =======================
 Level        Macro power        Logic power             Drop limit
 ===========  =================  ======================  =======================
-partition    24 mW              *[to be filled]*        0.5%, 3.5 mV
-top          14 mW              *[to be filled]*        2.5%, 17.5 mV
+partition    24 mW              not measured            0.5%, 3.5 mV
+top          14 mW              not measured            2.5%, 17.5 mV
 ===========  =================  ======================  =======================
 
-The logic power comes from the workload run. The strap widths and the feed
-pitch are set from the first drop analysis *[to be filled]*.
+The logic power comes from the workload run on the routed design, and neither
+power nor IR drop has been run yet. The strap widths are the first choice and
+will be revisited from the first drop analysis.
 
 Timing budgets
 --------------
@@ -641,8 +814,8 @@ Path                                    Budget
 ======================================  ================================================
 accumulate loop (macro to macro)        952 - 240 clock to read data (218 x 1.1)
                                         - 55 setup (50 x 1.1) - 30 = 627 ps, of which
-                                        about 600 ps for the forward select, adds,
-                                        count check and write-data select
+                                        about 600 ps for the adds, the count check
+                                        and the write-data select
 register to macro                       about 650 ps after the 130 ps macro offset
 partition input and output              55% of the period, 524 ps, outside on each
                                         side, 398 ps inside less setup
@@ -660,18 +833,35 @@ its edge, so the 55% outside leaves room for a channel register and its wire.
 The crossbar merge and the multiplier come next, and both are pipelined as
 above. SLVT cells, at most 28% of the cells, go first to the accumulate loop.
 
+Setup after placement, at SS with estimated wires and ideal clocks, is still
+negative.
+
+=====  ====================================  ========
+Run    Design                                WNS (ps)
+=====  ====================================  ========
+r01    ``sib_part``, depth 8, first RTL      -903.1
+r03    ``sib_part``, depth 5, first RTL      -153.5
+r02    ``sib_top``, first RTL                -124.3
+=====  ====================================  ========
+
+In r03 the accumulate loop and slot insertion fail. The second partition RTL
+pipelines slot placement and leaves only the adds and the saturation select
+behind the read data, and r04 gives its placed timing. The top's failing paths
+in r02 crossed the die, and the top RTL now registers them along the way (the
+table request and read data, the status totals and the ready AND).
+
 ECO readiness
 -------------
 
 The B stepping raises hold uncertainty to 10 ps and tightens the maximum data
 transition to 110 ps, with the clock tree, macros, pins and outline frozen,
-and at most 4% of the standard cells moved per level. That is about 920 cells
-in a partition and 640 at the top at the planned counts. The base is built
-with data slew repaired to about 100 ps and with free sites spread through
-the core at 54% utilization, so that hold and slew fixes can go in place. The
-early macro branch already covers macro hold at 10 ps uncertainty, so the
-ECO's hold fixes fall on register paths. The ECO is a script on the frozen
-database, and each ECO netlist is proved equivalent to the frozen RTL.
+and at most 4% of the standard cells moved per level. At the present counts
+that is about 1,700 cells in a partition and 1,300 at the top. The base is
+built with data slew repaired to about 100 ps and with free sites spread
+through the core at 54% utilization, so that hold and slew fixes can go in
+place. The early macro branch already covers macro hold at 10 ps uncertainty,
+so the ECO's hold fixes fall on register paths. The ECO is a script on the
+frozen database, and each ECO netlist is proved equivalent to the frozen RTL.
 
 Verification
 ------------
@@ -683,8 +873,27 @@ testbench is written from the interface document. Its runs are
 throughput figures and the activity for power), ``test=map``,
 ``test=delay``, ``test=dwell``, ``test=saturate``, ``test=regs``,
 ``test=readout``, ``test=reset_core``, ``test=reset_cfg`` and
-``test=reset_both``. The Murphi models ``bridge`` and ``bank`` check the
-register port across independent resets and the bank pipeline with its
-forwarding, read and clear and readout slots. Short scripts of the project
-check utilization, channel width, SLVT share and hold-buffer area on the
-layout, and run the scan shift and the four-state reset simulations.
+``test=reset_both``. All ten pass on the RTL. The workload run prints these
+figures.
+
+==========================  ========  =====
+Figure                      RTL       Limit
+==========================  ========  =====
+trajectory_dwells           160000
+dropped_dwells              0         0
+dwells_per_cycle            4.0000    4
+readout_latency_cycles      12        14
+readout_gap_cycles          0         0
+==========================  ========  =====
+
+The mutant check on the top catches 28 of 30 mutants (26 required) and 19 of
+20 in control logic (14 required). The three survivors are a partial-product
+bit of the normalizer's multiplier, the youngest-entry select of a bank queue
+and the count clock-gate enable of a queue entry. Each still needs a test.
+
+The Murphi models are described under Register port and bridge. Short scripts
+of the project check utilization, channel width, SLVT share and hold-buffer
+area on the layout, and run the scan shift and the four-state reset
+simulations. Nothing beyond detailed placement has been run yet: clock tree,
+routing, extraction, power, IR drop, DRC and LVS are still to come, and so
+are the runs of the testbench on the netlists.

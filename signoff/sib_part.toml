@@ -39,6 +39,15 @@ load_ff = 10.0
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# Macros of the rest of the top, which the bench builds around the partition
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]

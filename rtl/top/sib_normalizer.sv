@@ -127,9 +127,11 @@ module sib_normalizer (
   end
 
   // Output register, zero between words
+  // The reset clears the data as well as the flags, so pix_data is zero from
+  // the same edge as pix_valid although the reset register trails the pin.
   always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (rounded_valid) begin
+      if (rounded_valid && !reset) begin
         pix_data[16*lane +: 16] <= pixel[lane];
       end else begin
         pix_data[16*lane +: 16] <= 16'd0;

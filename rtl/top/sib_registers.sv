@@ -56,6 +56,7 @@ module sib_registers (
   logic        table_access;
   logic        register_write;
   logic        counter_clear;
+  logic        counter_clear_held;
   logic        counters_clear;
   logic [6:0]  dwell_length;
   logic [6:0]  length_clamped;
@@ -212,7 +213,14 @@ module sib_registers (
   end
 
   // Counters
-  assign counters_clear = reset || counter_clear;
+  // The clear is taken from a register, so the access decode does not run
+  // into the clear of all six counters in the same cycle. The counters clear
+  // one cycle after the write, which the clear's tolerance allows.
+  always_ff @(posedge clk) begin
+    counter_clear_held <= counter_clear;
+  end
+
+  assign counters_clear = reset || counter_clear_held;
 
   sib_counter #(.INCREMENT_WIDTH(3)) u_dwells (
     .clk(clk),

@@ -34,7 +34,16 @@ module sib_top (
 
   logic         core_reset;
   logic         cfg_reset;
-  logic [3:0]   part_reset;
+  logic         front_reset;
+  logic         map_reset;
+  logic         control_reset;
+  logic         register_reset;
+  logic         sequencer_reset;
+  logic         normalizer_reset;
+  logic [3:0]   strip_reset;
+  logic [2:0]   south_reset;
+  logic         core_reset_crossing;
+  logic         cfg_reset_crossing;
 
   logic [6:0]   delay;
   logic         delay_write;
@@ -125,13 +134,62 @@ module sib_top (
     .reset_out(cfg_reset)
   );
 
-  // One reset register beside each partition
-  always_ff @(posedge clk_core) begin
-    part_reset <= {4{core_reset}};
+  // Core reset registers, one for each region
+  // Each region takes its synchronous reset from a register of its own, so
+  // the synchronizer output drives only these few registers. Synthesis would
+  // merge registers that share an input, hence the keep attributes. The
+  // north strip passes the reset east from partition to partition, and the
+  // south strip passes it west from the normalizer.
+  (* keep *) always_ff @(posedge clk_core) begin
+    front_reset <= core_reset;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    map_reset <= core_reset;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    control_reset <= core_reset;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    register_reset <= core_reset;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    sequencer_reset <= core_reset;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    normalizer_reset <= core_reset;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    strip_reset[0] <= core_reset;
   end
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    strip_reset[3:1] <= strip_reset[2:0];
+  end
+
+  always_ff @(posedge clk_core) begin
+    south_reset[2] <= normalizer_reset;
+    south_reset[1] <= south_reset[2];
+    south_reset[0] <= south_reset[1];
+  end
+
+  // Resets toward the other domain, each from a register placed with the
+  // bridge so that the crossing starts at one flop
+  (* keep *) always_ff @(posedge clk_core) begin
+    core_reset_crossing <= core_reset;
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    cfg_reset_crossing <= cfg_reset;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (control_reset) begin
       ctl_ready <= 1'b0;
     end else begin
       ctl_ready <= ready_total;
@@ -141,7 +199,7 @@ module sib_top (
   // Front end
   sib_lane_delay u_lane_delay (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(front_reset),
     .lane_valid(lane_valid),
     .lane_sample(lane_sample),
     .lane_position(lane_position),
@@ -157,7 +215,7 @@ module sib_top (
   for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
     sib_integrator u_integrator (
       .clk(clk_core),
-      .reset(core_reset),
+      .reset(front_reset),
       .settings_write(settings_write),
       .dwell_last(dwell_last),
       .dwell_pair(dwell_pair),
@@ -174,7 +232,7 @@ module sib_top (
 
     sib_pixel_map u_pixel_map (
       .clk(clk_core),
-      .reset(core_reset),
+      .reset(map_reset),
       .dwell_valid(dwell_valid[lane]),
       .dwell_sum(dwell_sum[lane]),
       .dwell_position(dwell_position[lane]),
@@ -193,7 +251,7 @@ module sib_top (
 
   sib_crossbar u_crossbar (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(map_reset),
     .hit_valid(hit_valid),
     .hit_key(hit_key),
     .hit_value(hit_value),
@@ -215,7 +273,7 @@ module sib_top (
   sib_readout_sequencer u_sequencer (
     .clk(clk_core),
     .gated_clk(readout_clk),
-    .reset(core_reset),
+    .reset(sequencer_reset),
     .start(start_port),
     .ready(ctl_ready),
     .accept(readout_accept),
@@ -227,20 +285,34 @@ module sib_top (
   sib_clock_gate u_readout_gate (
     .clk(clk_core),
     .enable(readout_enable),
-    .reset(core_reset),
+    .reset(sequencer_reset),
     .test_enable(test_mode),
     .gated_clk(readout_clk)
   );
 
   // Read request channel registers along the north strip
+  // The readout gate is open for the whole reset, which covers the few
+  // cycles by which each channel's reset register trails the sequencer's
   always_ff @(posedge readout_clk) begin
-    if (core_reset) begin
+    if (strip_reset[1]) begin
       request_channel[0][12] <= 1'b0;
-      request_channel[1][12] <= 1'b0;
-      request_channel[2][12] <= 1'b0;
     end else begin
       request_channel[0][12] <= read_request[12];
+    end
+  end
+
+  always_ff @(posedge readout_clk) begin
+    if (strip_reset[2]) begin
+      request_channel[1][12] <= 1'b0;
+    end else begin
       request_channel[1][12] <= request_channel[0][12];
+    end
+  end
+
+  always_ff @(posedge readout_clk) begin
+    if (strip_reset[3]) begin
+      request_channel[2][12] <= 1'b0;
+    end else begin
       request_channel[2][12] <= request_channel[1][12];
     end
   end
@@ -254,7 +326,7 @@ module sib_top (
   // Bank partitions
   sib_part u_part0 (
     .clk_core(clk_core),
-    .rst_core(part_reset[0]),
+    .rst_core(strip_reset[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
@@ -271,7 +343,7 @@ module sib_top (
 
   sib_part u_part1 (
     .clk_core(clk_core),
-    .rst_core(part_reset[1]),
+    .rst_core(strip_reset[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
@@ -288,7 +360,7 @@ module sib_top (
 
   sib_part u_part2 (
     .clk_core(clk_core),
-    .rst_core(part_reset[2]),
+    .rst_core(strip_reset[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
@@ -305,7 +377,7 @@ module sib_top (
 
   sib_part u_part3 (
     .clk_core(clk_core),
-    .rst_core(part_reset[3]),
+    .rst_core(strip_reset[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
@@ -328,12 +400,26 @@ module sib_top (
   // leaves only the wire to the channel. The sums mix cycles, which the
   // counters allow.
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      ready_channel <= 3'd0;
-      ready_total <= 1'b0;
+    if (south_reset[2]) begin
+      ready_channel[2] <= 1'b0;
     end else begin
       ready_channel[2] <= part_ready[3];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (south_reset[1]) begin
+      ready_channel[1] <= 1'b0;
+    end else begin
       ready_channel[1] <= ready_channel[2] && part_ready[2];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (south_reset[0]) begin
+      ready_channel[0] <= 1'b0;
+      ready_total <= 1'b0;
+    end else begin
       ready_channel[0] <= ready_channel[1] && part_ready[1];
       ready_total <= ready_channel[0] && part_ready[0];
     end
@@ -361,7 +447,7 @@ module sib_top (
   // Return channel registers along the south strip
   sib_return_channel u_return0 (
     .clk(normalizer_clk),
-    .reset(core_reset),
+    .reset(south_reset[0]),
     .west_valid(1'b0),
     .west_data(128'd0),
     .part_valid(read_valid[0]),
@@ -372,7 +458,7 @@ module sib_top (
 
   sib_return_channel u_return1 (
     .clk(normalizer_clk),
-    .reset(core_reset),
+    .reset(south_reset[1]),
     .west_valid(return_valid[0]),
     .west_data(return_data[0]),
     .part_valid(read_valid[1]),
@@ -383,7 +469,7 @@ module sib_top (
 
   sib_return_channel u_return2 (
     .clk(normalizer_clk),
-    .reset(core_reset),
+    .reset(south_reset[2]),
     .west_valid(return_valid[1]),
     .west_data(return_data[1]),
     .part_valid(read_valid[2]),
@@ -400,12 +486,17 @@ module sib_top (
   // strip. The first return word reaches the channel east of partition 0 at
   // edge 6, so the gate, open from edge 5, leaves one cycle of margin.
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      normalizer_enable <= 4'd0;
-      tile_start <= 4'd0;
-    end else begin
-      normalizer_enable <= {normalizer_enable[2:0], readout_enable};
-      tile_start <= {tile_start[2:0], readout_accept};
+    for (int stage = 0; stage < 4; stage++) begin
+      if (strip_reset[stage]) begin
+        normalizer_enable[stage] <= 1'b0;
+        tile_start[stage] <= 1'b0;
+      end else if (stage == 0) begin
+        normalizer_enable[stage] <= readout_enable;
+        tile_start[stage] <= readout_accept;
+      end else begin
+        normalizer_enable[stage] <= normalizer_enable[stage - 1];
+        tile_start[stage] <= tile_start[stage - 1];
+      end
     end
   end
 
@@ -413,7 +504,7 @@ module sib_top (
   sib_clock_gate u_normalizer_gate (
     .clk(clk_core),
     .enable(normalizer_enable[3]),
-    .reset(core_reset),
+    .reset(normalizer_reset),
     .test_enable(test_mode),
     .gated_clk(normalizer_clk)
   );
@@ -421,7 +512,7 @@ module sib_top (
   sib_normalizer u_normalizer (
     .clk(clk_core),
     .gated_clk(normalizer_clk),
-    .reset(core_reset),
+    .reset(normalizer_reset),
     .tile_start(tile_start[3]),
     .return_valid(normalizer_valid),
     .return_data(normalizer_data),
@@ -443,7 +534,7 @@ module sib_top (
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
-    .core_reset(core_reset),
+    .core_reset(core_reset_crossing),
     .ack_level(ack_level),
     .core_read_data(access_read_data),
     .cfg_ack(cfg_ack),
@@ -456,8 +547,8 @@ module sib_top (
 
   sib_bridge_core u_bridge_core (
     .clk(clk_core),
-    .reset(core_reset),
-    .cfg_reset(cfg_reset),
+    .reset(control_reset),
+    .cfg_reset(cfg_reset_crossing),
     .request_level(request_level),
     .access_done(access_done),
     .access_start(access_start),
@@ -467,7 +558,7 @@ module sib_top (
 
   sib_registers u_registers (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(register_reset),
     .access_start(access_start),
     .access_cancel(access_cancel),
     .access_write(access_write),

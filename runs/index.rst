@@ -49,6 +49,16 @@ DRC wait for the clock tree and routing. Area is placed standard-cell area.
      - not run
      - not run
      - 8,211
+   * - r04
+     - 96afe5b, QUEUE_DEPTH 5
+     - sib_part
+     - detailed placement
+     - -20.2
+     - -1.85
+     - not run
+     - not run
+     - not run
+     - 6,713
 
 Records: :doc:`r01_part_first_placement`, :doc:`r02_top_first_placement`,
-:doc:`r03_part_depth5`.
+:doc:`r03_part_depth5`, :doc:`r04_part_second_rtl`.

@@ -15,5 +15,5 @@ view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 outline = view.cellview(0).cell.dbbox()
-width = 1600
+width = int(width)
 view.save_image(out, width, int(width * outline.height() / outline.width()))

@@ -20,6 +20,10 @@ foreach macro $macro_masters {
         lappend lefs [file join $part_build $macro.lef]
     }
 }
+set width 1600
+if {[info exists ::env(FLOW_PICTURE_WIDTH)]} {
+    set width $::env(FLOW_PICTURE_WIDTH)
+}
 exec klayout -b -r [file join $flow_root scripts picture.py] -rd def=$def -rd lefs=[join $lefs ,] \
-    -rd out=[stage_file reports/${design}_$stage.png]
+    -rd out=[stage_file reports/${design}_$stage.png] -rd width=$width
 puts "picture: [stage_file reports/${design}_$stage.png]"

@@ -177,10 +177,11 @@ checks.
        the request from before the reset while the cfg side loaded the
        fields of the next one.
      - serious
-     - The minimum reset length is stated as a sequence: one edge of the
-       reset's own clock, the other domain's synchronizer, then two edges of
-       the other clock with the reset visible. That is about 21 ns for
-       ``rst_core_n`` and 9 ns for ``rst_cfg_n``, and 32 ns covers both.
+     - The minimum reset length is stated as a sequence: the reset's own
+       synchronizer stage and crossing register, the other domain's
+       synchronizer, then two edges of the other clock with the reset
+       visible. That is about 22 ns for ``rst_core_n`` and 12.8 ns for
+       ``rst_cfg_n``, and 32 ns covers both.
      - ``bridge``, ``test=reset_cfg`` and ``test=reset_core`` with 32 ns
        resets
    * - M2

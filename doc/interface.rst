@@ -698,26 +698,28 @@ and about 34 ``clk_core`` cycles. A shorter pulse has no specified outcome.
 Both clocks must run during the reset.
 
 A reset must last until both domains have acted on it. After the pin falls
-that takes one edge of the reset's own clock, then up to three edges of the
-other clock for its synchronizer (one to align and two for the flops), then
-two more edges of the other clock with the reset visible there.
+that takes two edges of the reset's own clock (the synchronizer's first
+stage and the register that sends the reset across), then up to three edges
+of the other clock for its synchronizer (one to align and two for the flops),
+then two more edges of the other clock with the reset visible there.
 
-==============  ========================  ===========================  ======
+==============  ========================  ===========================  =======
 Reset           Own clock                 Other clock                  Needed
-==============  ========================  ===========================  ======
-``rst_core_n``  1 ``clk_core`` edge,      3 + 2 ``clk_cfg`` edges,     21 ns
-                1.0 ns                    20.0 ns
-``rst_cfg_n``   1 ``clk_cfg`` edge,       3 + 2 ``clk_core`` edges,    9 ns
-                4.0 ns                    4.8 ns
-==============  ========================  ===========================  ======
+==============  ========================  ===========================  =======
+``rst_core_n``  2 ``clk_core`` edges,     3 + 2 ``clk_cfg`` edges,     22 ns
+                2.0 ns                    20.0 ns
+``rst_cfg_n``   2 ``clk_cfg`` edges,      3 + 2 ``clk_core`` edges,    12.8 ns
+                8.0 ns                    4.8 ns
+==============  ========================  ===========================  =======
 
 If ``rst_core_n`` ends sooner, a request raised as it ends can be performed
 twice. If ``rst_cfg_n`` ends sooner, the core side can still hold the request
 from before the reset while the cfg side loads the fields of the next one.
-The core flops reach their reset values within 12 ``clk_core`` edges
-(11.4 ns), through the registered copy into the partitions, a clock-gate
-latch and the deepest gated pipeline, well inside the 21 ns. 32 ns leaves
-11 ns of margin over the longer need. The clear of the banks is not part of the reset. It
+The core flops reach their reset values within 15 ``clk_core`` edges
+(14.3 ns), through the register tree that carries the reset to each region
+(up to four registers, to partition 3), a clock-gate latch and the deepest
+gated pipeline, well inside the 22 ns. 32 ns leaves 10 ns of margin over the
+longer need. The clear of the banks is not part of the reset. It
 starts when the core leaves reset and ends with ``ctl_ready``.
 
 Test mode

@@ -448,10 +448,14 @@ asynchronous flops, and they stay out of the scan chains.
 Each reset must be low for at least 32 ns. The interface document derives
 this from the bridge model. After the pin falls the reset needs one edge of
 its own clock, then the other domain's synchronizer and two more edges of the
-other clock with the reset visible there, about 21 ns for ``rst_core_n`` and
-9 ns for ``rst_cfg_n``. The core flops must also reach their reset values
-within 12 core edges of the synchronized reset, including the registered copy
-into the partitions, a clock-gate latch and the deepest gated pipeline.
+other clock with the reset visible there, about 22 ns for ``rst_core_n`` and
+12.8 ns for ``rst_cfg_n``. The core flops must also reach their reset values
+within 15 core edges of the synchronized reset, including the register tree
+that carries the reset to each region, a clock-gate latch and the deepest
+gated pipeline. The tree has one register for each unit of the front end,
+the register block, the sequencer and the normalizer, and one for each
+channel along the north and south strips, so no reset net crosses more than
+one region.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -1020,6 +1020,7 @@ module sib_tb;
   localparam int LANES_LIST = 9;
   localparam int LANES_RANDOM = 10;
   localparam int LANES_WORKLOAD = 11;
+  localparam int LANES_IMAGE = 12;
 
   localparam int SAMPLES_RANDOM = 0;
   localparam int SAMPLES_HIGH = 1;
@@ -1037,6 +1038,9 @@ module sib_tb;
   int pattern_second;
   int pattern_gaps;
   int pattern_arg [8];
+  int image_pixel [4][72];
+  int image_cycles [4][72];
+  int image_items [4];
   int pattern_pixel [4];
   int pattern_offset [4];
   int pattern_lane_first [4];
@@ -1172,6 +1176,26 @@ module sib_tb;
         next_start = 1'b0;
       end
       return 1;
+    end
+
+    // Each lane holds its listed pixels in turn, each for its number of cycles
+    if (pattern == LANES_IMAGE) begin
+      busy = 0;
+      idle_lanes();
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_left[lane] == 0 && lane_visited[lane] < image_items[lane]) begin
+          lane_current[lane] = image_pixel[lane][lane_visited[lane]];
+          lane_left[lane] = image_cycles[lane][lane_visited[lane]];
+          lane_visited[lane]++;
+        end
+        if (lane_left[lane] > 0) begin
+          drive_lane(lane, 1'b1, sample_of(pattern_samples, pattern_first), sample_of(pattern_samples, pattern_second),
+                     position_of(lane_current[lane]));
+          lane_left[lane]--;
+          busy = 1;
+        end
+      end
+      return busy;
     end
 
     if (pattern == LANES_COUNTS) begin
@@ -2348,6 +2372,115 @@ module sib_tb;
     lanes_run(LANES_FIXED, 5);
     check_counters("dwells after the readout cleared the pixels");
     step_done("counts restart after a readout");
+
+    normalizer_rounding(pixel);
+  endtask
+
+  // Table entry that puts sum times the entry within one sum of a rounding
+  // point: just below it with below set, else at it or just above it
+  function automatic logic [31:0] rounding_reciprocal(int sum, bit below);
+    longint unsigned quotient;
+    longint unsigned reciprocal;
+    quotient = 1 + longint'($urandom % (sum < 65534 ? sum : 65534));
+    reciprocal = ((quotient << 32) - 64'h8000_0000) / longint'(sum);
+    if (!below)
+      reciprocal++;
+    if (reciprocal > 64'hFFFF_FFFF)
+      reciprocal = 64'hFFFF_FFFF;
+    return reciprocal[31:0];
+  endfunction
+
+  // Rounding points in every normalizer lane.  Every pixel takes a dwell, and
+  // one pixel of each count from 2 to 255 takes more, with sums up to 254
+  // dwells of 65520.  Each table entry then puts the largest sum of its count
+  // within one sum of a rounding point, on a random side, so that a product
+  // off by the sum or more changes that pixel.
+  task automatic normalizer_rounding(input int avoid [3]);
+    int pixel;
+    int target;
+    int address;
+    int sum [PIXELS];
+    int count [PIXELS];
+    int best [256];
+    int expected;
+    bit below;
+    logic [31:0] reciprocal;
+
+    samples(SAMPLES_RANDOM);
+    pattern_arg[0] = 0;
+    lanes_run(LANES_COVER, 4096);
+
+    // Lane i stays in partition i, one word at a time, so no queue fills.
+    // The pixel in the word follows the count, so the targets of every
+    // normalizer lane come from all four lanes.
+    foreach (image_items[lane])
+      image_items[lane] = 0;
+    for (int total = 2; total <= 251; total++) begin
+      address = (37 * image_items[total % 4] + 11 * (total % 4) + 5) % 256;
+      pixel = pixel_at(total % 4, image_items[total % 4] % 4, address, (total / 4) % 4);
+      if (pixel == avoid[0] || pixel == avoid[1] || pixel == avoid[2])
+        pixel = pixel_at(total % 4, image_items[total % 4] % 4, (address + 128) % 256, (total / 4) % 4);
+      image_pixel[total % 4][image_items[total % 4]] = pixel;
+      image_cycles[total % 4][image_items[total % 4]] = total - 1;
+      image_items[total % 4]++;
+    end
+    samples(SAMPLES_HIGH);
+    lanes_run(LANES_IMAGE, 0);
+
+    // Counts 252 to 255 with the largest sums, from dwells of 16 samples
+    write_setting(DWELL_ADDRESS, 32'h10);
+    for (int lane = 0; lane < 4; lane++) begin
+      image_pixel[lane][0] = pixel_at(lane, 3 - lane, 250 - lane, lane);
+      image_cycles[lane][0] = 8 * (251 + lane);
+      image_items[lane] = 1;
+    end
+    samples(SAMPLES_MAX);
+    lanes_run(LANES_IMAGE, 0);
+    samples(SAMPLES_RANDOM);
+    write_setting(DWELL_ADDRESS, 32'h2);
+    settle();
+    model_advance(core_cycle);
+
+    // Pixels as the reference holds them, and the target of each count
+    foreach (sum[i]) begin
+      sum[i] = 0;
+      count[i] = 0;
+    end
+    foreach (event_pixel[i]) begin
+      if (event_droppable[i])
+        fail("bench error: an uncertain dwell before the rounding readout");
+      sum[event_pixel[i]] += event_value[i];
+      count[event_pixel[i]] += event_count[i];
+    end
+    foreach (best[i])
+      best[i] = -1;
+    for (int index = 0; index < PIXELS; index++) begin
+      if (count[index] == 0 || count[index] > 255)
+        continue;
+      if (best[count[index]] < 0 || sum[index] > sum[best[count[index]]])
+        best[count[index]] = index;
+    end
+    for (int total = 2; total <= 255; total++)
+      if (best[total] < 0 || sum[best[total]] == 0)
+        fail($sformatf("bench error: no pixel has count %0d", total));
+
+    for (int total = 0; total < 256; total++) begin
+      target = best[total];
+      if (target < 0 || sum[target] == 0) begin
+        table_write(total, $urandom);
+        continue;
+      end
+      below = 1'($urandom);
+      reciprocal = rounding_reciprocal(sum[target], below);
+      expected = normalize(sum[target], total, reciprocal);
+      if (normalize(sum[target], total, below ? reciprocal + 1 : reciprocal - 1) == expected)
+        fail($sformatf("bench error: count %0d, sum %0d is not at a rounding point", total, sum[target]));
+      table_write(total, reciprocal);
+    end
+    step_done("dense image and tables at rounding points");
+
+    readout_check("normalizer rounding points");
+    step_done("normalizer rounding points");
   endtask
 
   // Readout run

@@ -59,6 +59,19 @@ DRC wait for the clock tree and routing. Area is placed standard-cell area.
      - not run
      - not run
      - 6,713
+   * - r05
+     - 2635ce1
+     - sib_top
+     - detailed placement
+     - +1.8
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 5,185
 
 Records: :doc:`r01_part_first_placement`, :doc:`r02_top_first_placement`,
-:doc:`r03_part_depth5`, :doc:`r04_part_second_rtl`.
+:doc:`r03_part_depth5`, :doc:`r04_part_second_rtl`, :doc:`r05_top_reset_tree`.
+
+Pictures of the placed levels: ``sib_top_placed.png`` (r05) and
+``sib_part_placed.png`` (r04).

@@ -47,7 +47,7 @@ step part_floorplan env FLOW_LEVEL=sib_part FLOW_BUILD="$ci/sib_part" \
 step part_early signoff run signoff/sib_part.toml --early "$ci/sib_part/3_2_detail_place.odb" -D part_views="$ci/sib_part"
 
 # Top synthesis on the partition's view, then its constraints
-step part_view env FLOW_CORNERS=slow flow/run.sh sib_part "$ci/sib_part" abstract
+step part_view flow/run.sh sib_part "$ci/sib_part" abstract
 step top_synth env PART_BUILD="$(pwd)/$ci/sib_part" flow/run.sh sib_top "$ci/sib_top" synth
 step top_early signoff run signoff/sib_top.toml --early "$ci/sib_top/orfs/results/asap7/sib_top/base/1_2_yosys.v" \
     -D part_views="$ci/sib_part"

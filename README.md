@@ -24,12 +24,12 @@ through them is an estimate.
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | Core clock, sib_part | 0.952 ns, no negative slack | WNS -20.2 ps, TNS -1.85 ns (placed) | r04, 96afe5b | open |
-| Core clock, sib_top | 0.952 ns, no negative slack | see r05 | r05 | open |
+| Core clock, sib_top | 0.952 ns, no negative slack | WNS +1.8 ps, TNS 0 (placed, on the r04 partition view) | r05, 2635ce1 | met at placement |
 | Hold at SS and FF | no negative slack, 5 ps uncertainty | not run (no clock tree yet) | | open |
 | Max data transition | 150 ps | not measured after routing | | open |
-| SLVT share | at most 28% of cells | 0% (sib_part, placed) | r04 | met at placement |
+| SLVT share | at most 28% of cells | 0% at both levels (placed) | r04, r05 | met at placement |
 | Partition utilization | 54% | 55.8% (check tolerance 2 points) | r04 | met at placement |
-| Top channels | at most 12 um | 11.664 um | r05 floorplan | met |
+| Top channels | at most 12 um | 11.664 um | r05 | met |
 | Routing layers | partition M1-M6, top M1-M7 | set in the flow; routing not run | | open |
 | Static IR drop | 0.5% partition, 2.5% top | not run | | open |
 | Hold buffers | under 10% of cell area | not run | | open |
@@ -39,8 +39,8 @@ through them is an estimate.
 | Dropped dwells | 0 | 0 | bench workload, RTL | met on RTL |
 | Dwells a cycle | 4.0 | 4.0000 | bench workload, RTL | met on RTL |
 | Cells, sib_part | about 23,000 (estimate) | 44,687 at synthesis, 48,345 placed | r04 | twice the estimate |
-| Cells, sib_top | about 16,000 (estimate) | 33,174 at synthesis | r05 | twice the estimate |
-| Outline | about twice as wide as tall | see r05 | r05 | open |
+| Cells, sib_top | about 16,000 (estimate) | 32,908 at synthesis, 34,861 placed | r05 | twice the estimate |
+| Outline | about twice as wide as tall | 537.4 x 201.1 um, 2.67 to 1 | r05 | wider, from the partition size |
 | Mutants, sib_top | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | signoff, 145013e | met |
 | Mutants, sib_part | 26 of 30, 14 of 20 control | 22 of 30 | signoff, 96afe5b | open, listed |
 

@@ -13,7 +13,7 @@ The block is one top level, ``sib_top``, with four copies of one hardened bank
 partition, ``sib_part`` (``u_part0`` to ``u_part3``). What is seen at the
 ports and registers is specified in the interface document. This plan
 describes how the block is built and derives its sizes and margins. Measured
-figures name the run that gave them (r01 to r04, as in the run records).
+figures name the run that gave them (r01 to r05, as in the run records).
 Figures through the SRAM macros rest on their typical-only models and are
 estimates.
 
@@ -578,22 +578,23 @@ The specification's estimate is 23,000 cells per partition and 16,000 at the
 top, 108,000 in all. The design is about twice that. The counts below come
 from ORFS synthesis of the flat level, with LVT and RVT cells and the buffers
 that synthesis inserts. The second partition RTL (shared slot adders,
-pipelined placement) has so far been counted only in a quick synthesis
-estimate, and run r04 gives its flow count.
+pipelined placement) was counted in a quick synthesis estimate and, at depth
+5, in the flow (r04).
 
 ===============  ========================  ==============================
 ``QUEUE_DEPTH``  ``sib_part``, first RTL   ``sib_part``, second RTL
                                            (estimate)
 ===============  ========================  ==============================
 4                40,485                    not counted
-5                49,321 (r03)              42,121
+5                49,321 (r03)              44,687 (r04), estimate 42,121
 8                67,115 (r01)              59,476
 16               121,188                   not counted
 ===============  ========================  ==============================
 
-``sib_top`` alone, with the partitions as black boxes, has 32,781 cells after
-ORFS synthesis, 1,684 of them buffers, and 26,765 in a quick estimate without
-those buffers. The four exact 24 x 32 multipliers of the normalizer are about
+``sib_top`` alone, with the partitions as black boxes, has 32,908 cells after
+ORFS synthesis (r05), and 26,765 in a quick estimate without the synthesis
+buffers. After placement it has 34,861 cells and each partition 48,345, so the
+block places about 228,000 cells. The four exact 24 x 32 multipliers of the normalizer are about
 12,700 of them.
 
 Two things put the design above the estimate. First, a queue entry must take
@@ -627,28 +628,28 @@ pitches, so the channels are 11.664 um, the 12 um limit rounded down to
 that step.
 
 The sizes follow from the partition's cell area. The figures are those of
-r03, the first partition RTL at depth 5.
+r03, the first partition RTL at depth 5, and of r04 and r05, the second.
 
-=======================  ===============================================  =============
-Figure                   Formula                                          r03
-=======================  ===============================================  =============
-partition cell area A_p  synthesis, after the scan swap                   6,654 um2
-strip width W_s          (1.04 A_p + tap area) / (0.54 x 172.8 um)        74.97 um
-partition width W_p      W_s + 2 x (16.72 + 2.16) um, rounded up          112.752 um
-partition height         172.8 + 2 x 2.16 um                              177.120 um
-die width                30.24 + 4 W_p + 3 x 11.664 + 40.176 um,          556.848 um
+=======================  ===============================================  ===========  ===========
+Figure                   Formula                                          r03          r04, r05
+=======================  ===============================================  ===========  ===========
+partition cell area A_p  synthesis, after the scan swap                   6,654 um2    6,223 um2
+strip width W_s          (1.04 A_p + tap area) / (0.54 x 172.8 um)        74.97 um     70.16 um
+partition width W_p      W_s + 2 x (16.72 + 2.16) um, rounded up          112.752 um   108.000 um
+partition height         172.8 + 2 x 2.16 um                              177.120 um   177.120 um
+die width                30.24 + 4 W_p + 3 x 11.664 + 40.176 um,          556.848 um   537.408 um
                          rounded up
-die height               177.12 + 2 x 12 um                               201.120 um
-=======================  ===============================================  =============
+die height               177.12 + 2 x 12 um                               201.120 um   201.120 um
+=======================  ===============================================  ===========  ===========
 
 The factor 1.04 allows for the cells that timing repair adds after the
 floorplan is sized, and the tap area is that of 2,560 tap cells.
 
-The die is 2.77 times as wide as tall, against the requirement's "about
-twice". The partitions are 112.752 um wide rather than the 70 to 80 um
+The die is 2.67 times as wide as tall (r05), against the requirement's
+"about twice". The partitions are 108 um wide rather than the 70 to 80 um
 planned, because their cell count is about twice the estimate. The outline
-will follow the final partition area. With the second RTL the partition area
-shrinks, and the die narrows by four times the change in strip width.
+follows the final partition area, and the die narrows by four times any
+change in strip width.
 
 The front end column holds the lane port registers, the two delay-line macros
 beside the lane pins, the integrators, the pixel map, the crossbar, the
@@ -717,8 +718,9 @@ pins of its macro.
 Partition utilization is cell area, taps included and fill excluded, over the
 core area less the macros and their keep-outs, and its target is 54%. After
 placement r03 reached 58.3%, because timing repair added 16.6% to the cell
-area where the floorplan allowed 4%. The floorplan check fails on it, and the
-utilization stays open until the second partition RTL is placed (r04).
+area where the floorplan allowed 4%. With the second partition RTL, which
+misses by far less before repair, r04 reaches 55.8%, inside the floorplan
+check's tolerance of 2 points. The clock tree and hold repair still come.
 
 The partition's inputs are on its north edge and its outputs on its south
 edge, on M3 and M5 over the logic strip, with the clock pin on M5 at the
@@ -837,22 +839,26 @@ its edge, so the 55% outside leaves room for a channel register and its wire.
 The crossbar merge and the multiplier come next, and both are pipelined as
 above. SLVT cells, at most 28% of the cells, go first to the accumulate loop.
 
-Setup after placement, at SS with estimated wires and ideal clocks, is still
-negative.
+Setup after placement, at SS with estimated wires and ideal clocks:
 
-=====  ====================================  ========
-Run    Design                                WNS (ps)
-=====  ====================================  ========
-r01    ``sib_part``, depth 8, first RTL      -903.1
-r03    ``sib_part``, depth 5, first RTL      -153.5
-r02    ``sib_top``, first RTL                -124.3
-=====  ====================================  ========
+=====  ============================================  ========
+Run    Design                                        WNS (ps)
+=====  ============================================  ========
+r01    ``sib_part``, depth 8, first RTL              -903.1
+r03    ``sib_part``, depth 5, first RTL              -153.5
+r04    ``sib_part``, depth 5, second RTL             -20.2
+r02    ``sib_top``, first RTL                        -124.3
+r05    ``sib_top``, reset tree, on the r04 view      +1.8
+=====  ============================================  ========
 
-In r03 the accumulate loop and slot insertion fail. The second partition RTL
-pipelines slot placement and leaves only the adds and the saturation select
-behind the read data, and r04 gives its placed timing. The top's failing paths
-in r02 crossed the die, and the top RTL now registers them along the way (the
-table request and read data, the status totals and the ready AND).
+In r03 the accumulate loop and slot insertion failed. The second partition
+RTL pipelines slot placement and leaves only the adds and the saturation
+select behind the read data, and the accumulate module is kept whole in
+synthesis so that its adders are mapped for speed. In r04 the last 20 ps lie
+between one bank's placement select and the entry sums of another bank. The
+top's failing paths in r02 crossed the die, and the top RTL now registers them
+along the way (the table request and read data, the status totals, the ready
+AND, and the core reset through a tree of registers, r05).
 
 ECO readiness
 -------------

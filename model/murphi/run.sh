@@ -11,6 +11,7 @@ mkdir -p "$build_dir"
 
 if ! command -v rumur > /dev/null; then
   if [ "$(id -u)" = 0 ]; then
+    apt-get update -qq > /dev/null
     apt-get install -y -qq rumur > /dev/null
   else
     echo "rumur is not installed (apt package rumur)" >&2

@@ -10,7 +10,10 @@ fault that the testbench found in the RTL. Each finding was fixed in the plan
 or the RTL, or is stated in the specification, and the last column names the
 test or run that covers it. Test names are testbench runs (``test=...``),
 Murphi models (``bridge``, ``bank``), simulations and sign-off or layout
-checks.
+checks. The testbench runs, the models and the placement checks have run.
+The checks that need a clock tree, routing or a final netlist (hold at FF,
+the IR drop check, the hold-buffer area and the crossings check) have not
+run yet, so R12, R13 and part of S2 are not yet covered.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +156,8 @@ checks.
      - serious
      - The other domain's reset enters through a plain two-flop
        synchronizer.
-     - ``bridge``, ``test=reset_cfg``, ``test=reset_core``, crossings check
+     - ``bridge``, ``test=reset_cfg``, ``test=reset_core``; the crossings
+       check of sign-off, which needs a final netlist, has not run yet
    * - S3
      - After a core reset the cfg side could not tell an access that the core
        had completed from one still waiting, so it could lose or repeat it.

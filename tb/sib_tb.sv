@@ -1021,6 +1021,7 @@ module sib_tb;
   localparam int LANES_RANDOM = 10;
   localparam int LANES_WORKLOAD = 11;
   localparam int LANES_IMAGE = 12;
+  localparam int LANES_PLAN = 13;
 
   localparam int SAMPLES_RANDOM = 0;
   localparam int SAMPLES_HIGH = 1;
@@ -1041,6 +1042,7 @@ module sib_tb;
   int image_pixel [4][72];
   int image_cycles [4][72];
   int image_items [4];
+  int plan_pixel [$];
   int pattern_pixel [4];
   int pattern_offset [4];
   int pattern_lane_first [4];
@@ -1196,6 +1198,17 @@ module sib_tb;
         end
       end
       return busy;
+    end
+
+    // Four pixels a step from the plan, -1 for an idle lane
+    if (pattern == LANES_PLAN) begin
+      idle_lanes();
+      if (4 * step >= plan_pixel.size())
+        return 0;
+      for (int lane = 0; lane < 4; lane++)
+        if (plan_pixel[4 * step + lane] >= 0)
+          drive_lane(lane, 1'b1, pattern_first, pattern_second, position_of(plan_pixel[4 * step + lane]));
+      return 1;
     end
 
     if (pattern == LANES_COUNTS) begin
@@ -2304,6 +2317,186 @@ module sib_tb;
     step_done("discard on a DWELL write");
   endtask
 
+  // Queue grouping
+
+  function automatic void plan_step(int pixel_0, int pixel_1, int pixel_2, int pixel_3);
+    plan_pixel.push_back(pixel_0);
+    plan_pixel.push_back(pixel_1);
+    plan_pixel.push_back(pixel_2);
+    plan_pixel.push_back(pixel_3);
+  endfunction
+
+  function automatic void plan_idle(int steps);
+    for (int step = 0; step < steps; step++)
+      plan_step(-1, -1, -1, -1);
+  endfunction
+
+  // Merged and joined slots opening and entering entries at every queue
+  // position, checked through the counts that a mean table shows, and groups
+  // that the count limit discards whole.  Every dwell has the same value, so a
+  // pixel reads its count times that value under a raw table and the value
+  // itself under a mean table.
+  task automatic queue_groups();
+    int value;
+    int count [PIXELS];
+    int saturating [$];
+    int dwells;
+    int saturated;
+    int pixel;
+    int other;
+    int got;
+    int expected;
+    int slot;
+    int mismatches;
+    int address;
+    int opener;
+    int joiner;
+    int pair_opener [9];
+    int pair_joiner [9];
+    logic [31:0] counts_before [6];
+    logic [31:0] counts_after [6];
+
+    value = 157;
+    pair_opener = '{0, 0, 0, 1, 1, 2, 2, 1, 2};
+    pair_joiner = '{1, 2, 3, 2, 3, 3, 3, 2, 3};
+    table_mean(0, 8);
+    table_raw(240, 255);
+    plan_pixel.delete();
+
+    // Each bank of each partition takes one new word every three cycles, on
+    // which one to four lanes merge into the lowest slot and the rest join it
+    // on another pixel.  A bank needs at most three cycles for a word and a
+    // same-word follower, so no queue fills.
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int item = 0; item < 20; item++) begin
+          pixel = pixel_at(partition, bank, 16 + item, item % 4);
+          for (int repeat_step = 0; repeat_step < 2; repeat_step++) begin
+            case (item % 3)
+              0: plan_step(pixel, pixel, pixel, pixel);
+              1: plan_step(pixel, pixel, pixel, pixel_at(partition, bank, 16 + item, (item + 1) % 4));
+              default: plan_step(pixel, pixel, pixel_at(partition, bank, 16 + item, (item + 2) % 4),
+                                 pixel_at(partition, bank, 16 + item, (item + 2) % 4));
+            endcase
+          end
+          plan_idle(1);
+        end
+      end
+    end
+
+    // One pixel of each bank of partition 0 and each pixel position is
+    // brought to a count of 248, so that a group of 8 passes 255 and a group
+    // of 4 does not
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int j = 0; j < 4; j++) begin
+        pixel = pixel_at(0, bank, 100 + j, j);
+        saturating.push_back(pixel);
+        for (int step = 0; step < 62; step++)
+          plan_step(pixel, pixel, pixel, pixel);
+      end
+    end
+    plan_idle(16);
+
+    // Three new entries from two cycles, then two merged slots of four on a
+    // pixel at 248.  The first slot opens an entry that waits behind the
+    // three, so the second is added into it, and the group of 8 is discarded
+    // whole at its write.  Each round opens four entries, so five rounds put
+    // the group in every queue position.
+    saturated = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int round = 0; round < 20; round++) begin
+        pixel = pixel_at(0, bank, 40 + 3 * round, round % 4);
+        other = pixel_at(0, bank, 40 + 3 * round, (round + 1) % 4);
+        plan_step(pixel, pixel, other, pixel_at(0, bank, 41 + 3 * round, round % 4));
+        pixel = pixel_at(0, bank, 42 + 3 * round, round % 4);
+        plan_step(pixel, pixel, pixel, pixel);
+        pixel = pixel_at(0, bank, 100 + round / 5, round / 5);
+        plan_step(pixel, pixel, pixel, pixel);
+        plan_step(pixel, pixel, pixel, pixel);
+        plan_idle(14);
+        saturated += 8;
+      end
+    end
+
+    // Two or three slots of one new word, the higher ones joining the entry
+    // that the lowest one opens, for each pair of slot positions and with no,
+    // one or two new words opened by lower slots.  Each round starts on an empty
+    // queue, and the number of entries it opens is prime to the depth, so
+    // five rounds put the opened entry at every position.
+    for (int bank = 0; bank < 4; bank++) begin
+      address = 110;
+      for (int round = 0; round < 45; round++) begin
+        int lanes [4];
+        lanes = '{-1, -1, -1, -1};
+        opener = pair_opener[round / 5];
+        joiner = pair_joiner[round / 5];
+        lanes[opener] = pixel_at(0, bank, address, round % 4);
+        lanes[joiner] = pixel_at(0, bank, address, (round + 1) % 4);
+        address++;
+        if (round / 5 == 6) begin
+          lanes[0] = pixel_at(0, bank, address, round % 4);
+          lanes[1] = pixel_at(0, bank, address + 1, (round + 2) % 4);
+          address += 2;
+        end
+        if (round / 5 == 7)
+          lanes[3] = pixel_at(0, bank, address - 1, (round + 2) % 4);
+        if (round / 5 >= 7) begin
+          lanes[0] = pixel_at(0, bank, address, round % 4);
+          address++;
+        end
+        plan_step(lanes[0], lanes[1], lanes[2], lanes[3]);
+        plan_idle(9);
+      end
+    end
+
+    foreach (count[i])
+      count[i] = 0;
+    dwells = 0;
+    foreach (plan_pixel[i]) begin
+      if (plan_pixel[i] >= 0) begin
+        count[plan_pixel[i]]++;
+        dwells++;
+      end
+    end
+    foreach (saturating[i])
+      count[saturating[i]] = 248;
+
+    settle();
+    model_advance(core_cycle);
+    read_counters(counts_before);
+    model_skip = 1;
+    samples(SAMPLES_FIXED, 100, 57);
+    lanes_run(LANES_PLAN, 0);
+    samples(SAMPLES_RANDOM);
+    settle();
+    model_advance(core_cycle);
+    model_skip = 0;
+    read_counters(counts_after);
+    readout_only();
+    slot = last_slot();
+
+    if (int'(counts_after[DWELLS] - counts_before[DWELLS]) != dwells)
+      fail($sformatf("queue groups: DWELLS grew by %0d for %0d dwells", counts_after[DWELLS] - counts_before[DWELLS], dwells));
+    if (counts_after[DROPPED] != counts_before[DROPPED])
+      fail($sformatf("queue groups: %0d dwells were dropped, none expected", counts_after[DROPPED] - counts_before[DROPPED]));
+    if (int'(counts_after[SATURATED] - counts_before[SATURATED]) != saturated)
+      fail($sformatf("queue groups: SATURATED_DWELLS grew by %0d, expected %0d", counts_after[SATURATED] - counts_before[SATURATED], saturated));
+    mismatches = 0;
+    for (int index = 0; index < PIXELS; index++) begin
+      got = tile_pixel(slot, index);
+      expected = normalize(count[index] * value, count[index], table_value[count[index] & 255]);
+      if (got != expected) begin
+        mismatches++;
+        if (mismatches <= 6)
+          fail($sformatf("queue groups: pixel (%0d, %0d) is %0d, expected %0d (count %0d)", index % TILE, index / TILE,
+                         got, expected, count[index]));
+      end
+    end
+    if (mismatches > 0)
+      fail($sformatf("queue groups: %0d pixels differ", mismatches));
+    step_done("queue groups and whole-group saturation");
+  endtask
+
   // Count limit run
 
   task automatic test_saturate();
@@ -2374,6 +2567,7 @@ module sib_tb;
     step_done("counts restart after a readout");
 
     normalizer_rounding(pixel);
+    queue_groups();
   endtask
 
   // Table entry that puts sum times the entry within one sum of a rounding

@@ -13,7 +13,7 @@ build=$(cd "$build" && pwd)
 
 # Content keys
 # A stage is run again only when the content of its inputs changed, since a fresh checkout gives every file a new date.
-order="synth scan floorplan tapcell pdn global_place detail_place check abstract picture"
+order="synth scan floorplan tapcell pdn global_place detail_place check abstract picture cts global_route"
 mkdir -p "$build/stamps"
 
 content_of() {

@@ -25,8 +25,13 @@ if {[info exists ::env(FLOW_QUICK)] && $::env(FLOW_QUICK)} {
 stitch_chains
 
 # Slew, capacitance and fanout
+# Functional mode holds the test controls by case analysis, and repair leaves a constant net alone, so the
+# scan enable and test mode nets, which reach every scan flop and clock gate, are repaired with the case released.
 estimate_parasitics -placement
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 
 global_connect
 save_stage 3_1_global_place

@@ -16,7 +16,8 @@ set core_height 172.8
 set core_margin_y 2.16
 set utilization 0.54
 # Repair adds cells after the floorplan is sized; the strip is widened by this share so that the placed design lands on the target.
-set placement_growth 0.04
+# 7% is what the scan enable tree and setup repair added in r06.
+set placement_growth 0.07
 
 # Bank macros
 set bank_macro fakeram_256x128
@@ -45,3 +46,13 @@ set scan_chains {
 }
 set scan_chain_end_exclude {}
 set scan_walk north_south
+
+# Clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set macro_clock_pin clk
+set macro_branch_buffer BUFx12f_ASAP7_75t_L
+# Distance of the macro branch's root buffer below the clock pin
+set macro_branch_root_depth 4.0
+# Hold is repaired to 10 ps over the SDC's 5 ps uncertainty, which covers the B stepping's 10 ps and flat timing at the top.
+set hold_margin 10

@@ -69,9 +69,39 @@ DRC wait for the clock tree and routing. Area is placed standard-cell area.
      - not run
      - not run
      - 5,185
+   * - r06
+     - 5dc589f with 4% growth
+     - sib_part
+     - detailed placement
+     - -20.5
+     - -4.45
+     - not run
+     - not run
+     - not run
+     - 6,790
+   * - r07
+     - 5dc589f
+     - sib_part
+     - detailed placement
+     - -15.6
+     - -2.06
+     - +15.2 (shift, ideal clocks)
+     - not run
+     - not run
+     - 6,786
+   * - r09
+     - 5dc589f, r06 placement
+     - sib_part
+     - global route
+     - -131.6
+     - -191.2
+     - -3.8 (FF)
+     - 0
+     - not run
+     - 7,300
 
-Records: :doc:`r01_part_first_placement`, :doc:`r02_top_first_placement`,
-:doc:`r03_part_depth5`, :doc:`r04_part_second_rtl`, :doc:`r05_top_reset_tree`.
+Each run that decided something has a record beside this table, named after
+the run (r06 and r07 share one). r08 is the top on the r07 partition view.
 
 Pictures of the placed levels: ``sib_top_placed.png`` (r05) and
 ``sib_part_placed.png`` (r04).

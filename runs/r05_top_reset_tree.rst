@@ -29,13 +29,13 @@ The reset-length derivation in the interface document follows this.
    summary: wns 1.8 ps, tns 0.0 ps, cells 34861 (scan flops 5206), area 5185.1 um2, LVT 6303, RVT 28558, SLVT 0 (0.0%)
    check_floorplan: sib_top passed (5206 scan flops on 4 chains)
 
-=========================  ===============  ==========
+=========================  ================  ==========
 figure                     before (145013e)  r05
-=========================  ===============  ==========
-WNS clk_core (ps)          -445.9           +1.8
-crossing bound slack (ps)  -138.5           +9.1
-TNS (ns)                   -39.96           0.0
-=========================  ===============  ==========
+=========================  ================  ==========
+WNS clk_core (ps)          -445.9            +1.8
+crossing bound slack (ps)  -138.5            +9.1
+TNS (ns)                   -39.96            0.0
+=========================  ================  ==========
 
 The top is timed against the partition's view from r04, written from its
 placed database with estimated wires, so these figures hold only until the

@@ -23,26 +23,27 @@ through them is an estimate.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
-| Core clock, sib_part | 0.952 ns, no negative slack | WNS -20.2 ps, TNS -1.85 ns (placed) | r04, 96afe5b | open |
+| Core clock, sib_part | 0.952 ns, no negative slack | WNS -15.6 ps, TNS -2.06 ns (placed); -131.6 ps after a first clock tree and global route | r07, r09, 5dc589f | open |
 | Core clock, sib_top | 0.952 ns, no negative slack | WNS +1.8 ps, TNS 0 (placed, on the r04 partition view) | r05, 2635ce1 | met at placement |
-| Hold at SS and FF | no negative slack, 5 ps uncertainty | not run (no clock tree yet) | | open |
+| Shift mode, sib_part | 10 ns | WNS +2,466.6 ps (placed) | r07 | met at placement |
+| Hold at SS and FF | no negative slack, 5 ps uncertainty | -3.8 ps at FF after a first clock tree and global route of the partition | r09 | open |
 | Max data transition | 150 ps | not measured after routing | | open |
 | SLVT share | at most 28% of cells | 0% at both levels (placed) | r04, r05 | met at placement |
-| Partition utilization | 54% | 55.8% (check tolerance 2 points) | r04 | met at placement |
+| Partition utilization | 54% | 54.7% (check tolerance 2 points) | r07 | met at placement |
 | Top channels | at most 12 um | 11.664 um | r05 | met |
 | Routing layers | partition M1-M6, top M1-M7 | set in the flow; routing not run | | open |
 | Static IR drop | 0.5% partition, 2.5% top | not run | | open |
-| Hold buffers | under 10% of cell area | not run | | open |
+| Hold buffers | under 10% of cell area | 2.0% in the partition's first clock tree | r09 | open until routed |
 | Readout latency | at most 14 cycles | 12 | bench workload, RTL | met on RTL |
 | Readout gaps | 0 | 0 | bench workload, RTL | met on RTL |
 | Trajectory dwells | 160,000 | 160,000 | bench workload, RTL | met on RTL |
 | Dropped dwells | 0 | 0 | bench workload, RTL | met on RTL |
 | Dwells a cycle | 4.0 | 4.0000 | bench workload, RTL | met on RTL |
-| Cells, sib_part | about 23,000 (estimate) | 44,687 at synthesis, 48,345 placed | r04 | twice the estimate |
+| Cells, sib_part | about 23,000 (estimate) | 44,687 at synthesis, 49,147 placed | r07 | twice the estimate |
 | Cells, sib_top | about 16,000 (estimate) | 32,908 at synthesis, 34,861 placed | r05 | twice the estimate |
 | Outline | about twice as wide as tall | 537.4 x 201.1 um, 2.67 to 1 | r05 | wider, from the partition size |
 | Mutants, sib_top | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | signoff, 145013e | met |
-| Mutants, sib_part | 26 of 30, 14 of 20 control | 22 of 30 | signoff, 96afe5b | open, listed |
+| Mutants, sib_part | 26 of 30, 14 of 20 control | 25 of 30, control bar met | signoff, 893ac1c | open, listed |
 
 The cell estimates were low: every queue entry takes up to four hits a cycle, and the normalizer's
 product is exact. `QUEUE_DEPTH` is 5, the reference model's smallest depth with no drop on the
@@ -83,6 +84,9 @@ Results live under `build/`, which may be a link to a cache folder. CI starts fr
 
 ## What is open
 
-The items listed in `signoff/pending`, and everything past placement: clock trees, routing, GDS, the
-partition views from a routed layout, hold and transition repair, IR drop, flat timing, scan shift
-simulation, coverage, and the B-stepping ECO. The hand-off targets of the Makefile are not written yet.
+The items listed in `signoff/pending`, and everything past placement. The partition has a first clock
+tree and global route (r09, not yet part of `make place`), which showed two design points to settle:
+the reset must reach the clock gates from a register inside the partition, and the early macro clock
+branch costs the register-launched accumulate paths its whole offset. Still to do: detailed routing,
+GDS, partition views from a routed layout, hold and transition repair, IR drop, flat timing, scan shift
+simulation, coverage, the RTL freeze, the hand-off targets of the Makefile and the B-stepping ECO.

@@ -643,7 +643,10 @@ die height               177.12 + 2 x 12 um                               201.12
 =======================  ===============================================  ===========  ===========
 
 The factor 1.04 allows for the cells that timing repair adds after the
-floorplan is sized, and the tap area is that of 2,560 tap cells.
+floorplan is sized, and the tap area is that of 2,560 tap cells. From r07 the
+factor is 1.07, because the scan enable tree and setup repair added that much
+in r06. The strip is then 72.16 um and the partition 110.16 um wide, and the
+placed partition reaches 54.7%.
 
 The die is 2.67 times as wide as tall (r05), against the requirement's
 "about twice". The partitions are 108 um wide rather than the 70 to 80 um
@@ -720,7 +723,9 @@ core area less the macros and their keep-outs, and its target is 54%. After
 placement r03 reached 58.3%, because timing repair added 16.6% to the cell
 area where the floorplan allowed 4%. With the second partition RTL, which
 misses by far less before repair, r04 reaches 55.8%, inside the floorplan
-check's tolerance of 2 points. The clock tree and hold repair still come.
+check's tolerance of 2 points. The scan enable tree then took r06 to 56.4%,
+and the growth factor of 1.07 brings r07 to 54.7%. The clock tree and hold
+repair still come.
 
 The partition's inputs are on its north edge and its outputs on its south
 edge, on M3 and M5 over the logic strip, with the clock pin on M5 at the

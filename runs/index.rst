@@ -89,6 +89,16 @@ DRC wait for the clock tree and routing. Area is placed standard-cell area.
      - not run
      - not run
      - 6,786
+   * - r08
+     - 5dc589f, r07 view
+     - sib_top
+     - detailed placement
+     - +1.2
+     - 0.0
+     - +35.6 (func, ideal clocks)
+     - not run
+     - not run
+     - 5,278
    * - r09
      - 5dc589f, r06 placement
      - sib_part
@@ -101,7 +111,7 @@ DRC wait for the clock tree and routing. Area is placed standard-cell area.
      - 7,300
 
 Each run that decided something has a record beside this table, named after
-the run (r06 and r07 share one). r08 is the top on the r07 partition view.
+the run (r06 and r07 share one).
 
-Pictures of the placed levels: ``sib_top_placed.png`` (r05) and
-``sib_part_placed.png`` (r04).
+Pictures of the placed levels: ``sib_top_placed.png`` (r08) and
+``sib_part_placed.png`` (r07).

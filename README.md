@@ -8,7 +8,7 @@ the tile east, four normalized 16-bit pixels a cycle. It is built in ASAP7 for 1
 
 ![Placed top level](runs/sib_top_placed.png)
 
-*Top level after detailed placement (run r05): front end and delay-line macros west, the four partitions
+*Top level after detailed placement (run r08): front end and delay-line macros west, the four partitions
 in one row, the normalizer and its reciprocal tables east.*
 
 **Status: not signed off.** Both levels are placed at full size on the designed floorplan. Clock trees,
@@ -24,13 +24,14 @@ through them is an estimate.
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | Core clock, sib_part | 0.952 ns, no negative slack | WNS -15.6 ps, TNS -2.06 ns (placed); -131.6 ps after a first clock tree and global route | r07, r09, 5dc589f | open |
-| Core clock, sib_top | 0.952 ns, no negative slack | WNS +1.8 ps, TNS 0 (placed, on the r04 partition view) | r05, 2635ce1 | met at placement |
+| Core clock, sib_top | 0.952 ns, no negative slack | WNS +1.2 ps, TNS 0 (placed, on the r07 partition view) | r08, 5dc589f | met at placement |
 | Shift mode, sib_part | 10 ns | WNS +2,466.6 ps (placed) | r07 | met at placement |
+| Shift mode, sib_top | 10 ns | WNS -2,446.2 ps: the crossing bound catches the scan enable's port path | r08 | open |
 | Hold at SS and FF | no negative slack, 5 ps uncertainty | -3.8 ps at FF after a first clock tree and global route of the partition | r09 | open |
 | Max data transition | 150 ps | not measured after routing | | open |
-| SLVT share | at most 28% of cells | 0% at both levels (placed) | r04, r05 | met at placement |
+| SLVT share | at most 28% of cells | 0% at both levels (placed) | r07, r08 | met at placement |
 | Partition utilization | 54% | 54.7% (check tolerance 2 points) | r07 | met at placement |
-| Top channels | at most 12 um | 11.664 um | r05 | met |
+| Top channels | at most 12 um | 11.664 um | r08 | met |
 | Routing layers | partition M1-M6, top M1-M7 | set in the flow; routing not run | | open |
 | Static IR drop | 0.5% partition, 2.5% top | not run | | open |
 | Hold buffers | under 10% of cell area | 2.0% in the partition's first clock tree | r09 | open until routed |
@@ -40,8 +41,8 @@ through them is an estimate.
 | Dropped dwells | 0 | 0 | bench workload, RTL | met on RTL |
 | Dwells a cycle | 4.0 | 4.0000 | bench workload, RTL | met on RTL |
 | Cells, sib_part | about 23,000 (estimate) | 44,687 at synthesis, 49,147 placed | r07 | twice the estimate |
-| Cells, sib_top | about 16,000 (estimate) | 32,908 at synthesis, 34,861 placed | r05 | twice the estimate |
-| Outline | about twice as wide as tall | 537.4 x 201.1 um, 2.67 to 1 | r05 | wider, from the partition size |
+| Cells, sib_top | about 16,000 (estimate) | 32,908 at synthesis, 35,824 placed | r08 | twice the estimate |
+| Outline | about twice as wide as tall | 546.0 x 201.1 um, 2.72 to 1 | r08 | wider, from the partition size |
 | Mutants, sib_top | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | signoff, 145013e | met |
 | Mutants, sib_part | 26 of 30, 14 of 20 control | 25 of 30, control bar met | signoff, 893ac1c | open, listed |
 

@@ -5,8 +5,8 @@ PART_BUILD ?= build/flow/sib_part
 TOP_BUILD ?= build/flow/sib_top
 CI_BUILD ?= build/ci
 PLACE_STAGES = synth scan floorplan tapcell pdn global_place detail_place check
-PART_STAGES = $(PLACE_STAGES) abstract cts global_route detail_route final views
-TOP_STAGES = $(PLACE_STAGES) cts global_route detail_route final views
+PART_STAGES = $(PLACE_STAGES) abstract cts global_route detail_route eco final views
+TOP_STAGES = $(PLACE_STAGES) cts global_route detail_route eco final views
 HANDOFF ?= build/handoff
 PART_BUILD_B ?= build/flow/sib_part_b
 TOP_BUILD_B ?= build/flow/sib_top_b
@@ -42,7 +42,7 @@ layout:
 	flow/run.sh sib_part $(PART_BUILD) $(PART_STAGES)
 	PART_BUILD=$(abspath $(PART_BUILD)) flow/run.sh sib_top $(TOP_BUILD) $(TOP_STAGES)
 
-# Post-route ECO of both levels, kept out of layout until its detailed routing is mended (r12)
+# Post-route ECO of both levels alone, on their routed databases (also part of layout)
 eco:
 	flow/run.sh sib_part $(PART_BUILD) eco
 	PART_BUILD=$(abspath $(PART_BUILD)) flow/run.sh sib_top $(TOP_BUILD) eco
@@ -51,10 +51,10 @@ eco:
 # The detailed route's stamp is copied too, since the ECO stage's key counts from it.
 stepping-b: layout
 	mkdir -p $(PART_BUILD_B)/stamps $(TOP_BUILD_B)/stamps
-	cp $(PART_BUILD)/5_2_route.odb $(PART_BUILD_B)/
+	cp $(PART_BUILD)/5_2_route.odb $(PART_BUILD)/5_2_route.spef $(PART_BUILD_B)/
 	cp $(PART_BUILD)/stamps/detail_route.key $(PART_BUILD_B)/stamps/
 	SIB_STEPPING=B flow/run.sh sib_part $(PART_BUILD_B) $(ECO_STAGES)
-	cp $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD_B)/
+	cp $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(TOP_BUILD_B)/
 	cp $(TOP_BUILD)/stamps/detail_route.key $(TOP_BUILD_B)/stamps/
 	SIB_STEPPING=B PART_BUILD=$(abspath $(PART_BUILD_B)) flow/run.sh sib_top $(TOP_BUILD_B) $(ECO_STAGES)
 

@@ -957,6 +957,32 @@ place. The early macro branch already covers macro hold at 10 ps uncertainty,
 so the ECO's hold fixes fall on register paths. The ECO is a script on the
 frozen database, and each ECO netlist is proved equivalent to the frozen RTL.
 
+The post-route ECO (``flow/scripts/eco.tcl``, part of ``make layout``) works
+on the routed database with the detailed-route stage's own extraction, read
+into both scenes, so that it starts from sign-off's figures. It repairs in
+three steps, each only where the one before left negative slack:
+
+1. Threshold-voltage swaps for setup (``repair_timing -sequence vt_swap``).
+   A swapped cell keeps its footprint, pins and wires, so nothing is
+   routed again. On the r17 partition 25 swaps took setup from -14.9 ps to
+   +0.1 ps.
+2. Slower threshold voltages for hold, cell by cell back from each endpoint
+   under the hold margin, kept only where the endpoint gains and no setup
+   or slew check is lost. Most cells on short paths are RVT already, so on
+   r17 this made one swap for 58 endpoints.
+3. New cells: repeaters along the line from driver to port for outputs over
+   the transition limit, then setup and hold repair with buffers. Their
+   nets are routed by the detailed router in its incremental mode, which
+   routes only nets without wires in its first passes.
+
+The detailed router cannot be bounded to a region: each of its passes
+sweeps the whole block, about 25 minutes on four threads at the partition's
+56,000 cells even for two new nets, so the ECO adds cells only where swaps
+cannot close a check. The ECO no longer extracts the database in its own
+session before routing: r12 did, and its router then read 10^5 to 10^6
+markers. The likely cause, not proven, is that extraction writes every wire
+back in the order of its RC network without the router's end extensions.
+
 Verification
 ------------
 

@@ -3,15 +3,47 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join $flow_root scripts corners.tcl]
 set ::clock_tree_built 1
+
+# Parasitics of the routed block
+# The detailed-route stage extracted the block after saving it, and its SPEF is read here: the database is not
+# extracted in this session before the router runs. r12's ECO did so, and its router read 10^6 markers in its
+# first pass; the likely cause, not proven, is that extract_parasitics writes each wire back in the order of its
+# RC network without the router's end extensions and patches.
+set spef [stage_file 5_2_route.spef]
+if {![file exists $spef]} {
+    error "eco: $spef is missing"
+}
+
 load_stage 5_2_route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
-set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-set routed_setup [sta::worst_slack_cmd max]
+
+# Nets that the repair changes are estimated from placement. Every other net keeps its extracted parasitics,
+# because the SPEF is read over the estimate.
+estimate_parasitics -placement
+foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+}
+
+proc report_repair_state {label} {
+    foreach scene {slow fast} {
+        puts [format "eco: %s %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label $scene \
+            [worst_slack -scene $scene -max] [total_negative_slack -scene $scene -max] \
+            [worst_slack -scene $scene -min] [total_negative_slack -scene $scene -min]]
+    }
+    puts "eco: $label [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE"} {
+            incr cells
+            incr slvt [string match *_SL [[$inst getMaster] getName]]
+        }
+    }
+    puts [format "eco: %s %d of %d cells SLVT (%.1f%%)" $label $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+report_repair_state before
 
 # Cells and connections before the repair
 proc connection_of {net} {
@@ -30,23 +62,178 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [connection_of $net]
 }
 
-# Repair, new and resized cells legalized around the others
-# The repair estimates the nets it changes from placement: the guides saved by the detailed router do not form
-# whole trees, and the resizer stopped on them (RSZ-0074). A fresh global route of the routed block overflowed.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# The global router follows every change from here on, swaps included (it must be started before any
+# swap). The layer adjustments are the global-route stage's.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.2
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
 global_route -start_incremental
-estimate_parasitics -placement
-repair_design
 
-# Setup is repaired only where the extracted wires miss it, since the placement estimate reads long, and then
-# on the worst paths only: a full TNS repair of a partition took most of an hour at the tree.
-if {$routed_setup < 0} {
-    repair_timing -setup -repair_tns 0 -max_utilization 90
+# Threshold-voltage swaps first
+# A cell swapped to another threshold voltage keeps its footprint, pins and wires, so these repairs need no
+# routing. The platform bars the smallest cells (*xp*) from repair, but swapping a placed one's threshold voltage
+# leaves its layout as it is, so the bar is lifted for the swaps and put back after them.
+proc threshold_voltage_of {lib_cell_name} {
+    if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $lib_cell_name -> base vt]} {
+        return [list $base $vt]
+    }
+    return {}
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization 90
+proc bar_smallest_cells {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
+    if {!$::allow_slvt} {
+        set_dont_use *_ASAP7_75t_SL
+    }
+}
+unset_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
+if {!$::allow_slvt} {
+    set_dont_use *_ASAP7_75t_SL
+}
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -sequence vt_swap -repair_tns 100 -max_utilization 90
+}
+bar_smallest_cells
+report_repair_state "setup swaps"
+
+# Output ports over the transition limit
+# Each gets repeaters along the line from its driver to the port: the global placer sets a port's one driving
+# buffer anywhere on that line, and repair_design left the top's scan outputs, whose pins lie on the north edge
+# beside the clocks, at up to 440 ps over a wire of 285 um. These new cells are routed with the last step's. They
+# go in before the hold swaps, since insert_buffer stops on parasitics that replace_cell has left invalid
+# (EST-0104), which the repair commands below bring up to date themselves.
+proc slew_violating_outputs {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set ports {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]
+            && [llength [get_ports -quiet $name]] && [get_property [get_ports $name] direction] eq "output"} {
+            lappend ports $name
+        }
+    }
+    return [lsort -unique $ports]
+}
+set repeater_pitch 60.0
+set repeaters 0
+foreach port [slew_violating_outputs] {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq {}} {
+        error "eco: the output $port has no driving cell"
+    }
+    lassign [$driver getAvgXY] - x0 y0
+    set box [$bterm getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set units [$block getDbUnitsPerMicron]
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
+    set count [expr {max(1, int(ceil($length / $repeater_pitch)))}]
+    for {set i 1} {$i <= $count} {incr i} {
+        # Each repeater goes in just ahead of the port, so the chain grows from the driver; the last one stands at
+        # the port, the others evenly along the line.
+        set f [expr {double($i) / $count}]
+        set x [expr {($x0 + $f * ($x1 - $x0)) / double($units)}]
+        set y [expr {($y0 + $f * ($y1 - $y0)) / double($units)}]
+        set name [string map {[ _ ] ""} $port]_repeater_$i
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports $port] -location [list $x $y] \
+            -buffer_name $name -net_name ${name}_out
+        incr repeaters
+    }
+    puts [format "eco: %s, %.0f um from its driver, %d repeaters" $port $length $count]
+}
+
+# Hold by slower threshold voltages on the data path
+# Each cell from the endpoint back to the launching register is tried at the slower threshold voltages, nearest
+# first, until the endpoint holds its margin. A swap stays only if it raises the endpoint's hold slack, leaves
+# the worst setup slack at or above zero (or where it was, if below), and adds no slew violation.
+proc data_path_cells {path_end} {
+    set path [$path_end path]
+    set start [get_full_name [[$path start_path] pin]]
+    set cells {}
+    foreach pin [$path pins] {
+        if {[get_full_name $pin] eq $start} {
+            break
+        }
+        if {[get_property $pin direction] eq "output"} {
+            lappend cells [get_cells -of_objects $pin]
+        }
+    }
+    return $cells
+}
+proc hold_by_threshold_voltage {margin} {
+    set setup_floor [expr {min(0.0, [worst_slack -max])}]
+    set slews [sta::max_slew_violation_count]
+    set swaps 0
+    set path_ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
+        -endpoint_path_count 1 -sort_by_slack]
+    set endpoints {}
+    foreach path_end $path_ends {
+        lappend endpoints [get_full_name [[$path_end path] pin]] [data_path_cells $path_end]
+    }
+    foreach {endpoint cells} $endpoints {
+        set pin [get_pins $endpoint]
+        foreach cell $cells {
+            set slack [get_property $pin slack_min]
+            if {$slack >= $margin} {
+                break
+            }
+            set master [get_property $cell ref_name]
+            set voltage [threshold_voltage_of $master]
+            if {![llength $voltage]} {
+                continue
+            }
+            lassign $voltage base vt
+            foreach slower [dict get {SL {L R} L R R {}} $vt] {
+                if {![llength [get_lib_cells -quiet $base$slower]]} {
+                    continue
+                }
+                set previous [get_property $cell ref_name]
+                replace_cell $cell $base$slower
+                if {[get_property $pin slack_min] > $slack && [worst_slack -max] >= $setup_floor
+                    && [sta::max_slew_violation_count] <= $slews} {
+                    set slack [get_property $pin slack_min]
+                    incr swaps
+                } else {
+                    replace_cell $cell $previous
+                    break
+                }
+            }
+        }
+    }
+    puts "eco: [llength [dict keys $endpoints]] hold endpoints under $margin ps, $swaps threshold-voltage swaps"
+}
+hold_by_threshold_voltage $hold_margin
+report_repair_state "hold swaps"
+
+# Repair with new and resized cells, only where slack is still negative
+# These cells need routes, and the detailed router on a routed block of this size sweeps the whole of it in
+# each of its passes, so this is the last resort.
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -repair_tns 0 -max_iterations 300 -max_utilization 90
+}
+if {[worst_slack -min] < 0} {
+    repair_timing -hold -max_utilization 90
+}
+report_repair_state repaired
+
+# New and resized cells legalized around the others
+# A cell swapped to another threshold voltage keeps its footprint and pins, so it stays in place with its wires.
+proc footprint_of {master} {
+    regsub {_(L|R|SL)$} $master {} footprint
+    return $footprint
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [footprint_of [lindex [dict get $cells_before $name] 0]] eq [footprint_of [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -56,16 +243,34 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed or moved lose their wires, and are routed again
+# Changed cells and nets
 set changed_cells {}
+set added 0
+set resized 0
+set swapped 0
+set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name] ||
-        [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {![dict exists $cells_before $name]} {
         dict set changed_cells $name 1
+        incr added
+        continue
+    }
+    lassign [dict get $cells_before $name] master x y
+    set new_master [[$inst getMaster] getName]
+    if {[footprint_of $master] ne [footprint_of $new_master]} {
+        dict set changed_cells $name 1
+        incr resized
+    } elseif {$master ne $new_master} {
+        incr swapped
+    }
+    if {[list $x $y] ne [$inst getLocation]} {
+        dict set changed_cells $name 1
+        incr moved
     }
 }
-set rerouted 0
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+set changed_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -77,15 +282,48 @@ foreach net [$block getNets] {
             set changed 1
         }
     }
-    if {$changed && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {$changed} {
+        dict set changed_nets $net 1
     }
-    incr rerouted $changed
 }
-puts "eco: [dict size $changed_cells] cells new, moved or resized, $rerouted nets routed again"
+
+# Global routes of the changed nets
+# The global router takes the wires off every net that the repair touched, threshold-voltage swaps and undone
+# moves included, so the wires of unchanged nets are detached while it works.
+set detached {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+    }
+    if {[dict exists $changed_nets $net]} {
+        odb::dbWire_destroy $wire
+    } else {
+        odb::dbWire_detach $wire
+        dict set detached $net $wire
+    }
+}
 global_route -end_incremental
-if {$rerouted} {
-    detailed_route -output_drc [stage_file reports/drc_5_3_eco.rpt] -verbose 1
+dict for {net wire} $detached {
+    $wire attach $net
+}
+set unrouted 0
+foreach net [dict keys $changed_nets] {
+    if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr unrouted
+    }
+}
+puts "eco: $added cells added, $removed removed, $resized resized, $swapped swapped in threshold voltage, $moved moved"
+puts "eco: $unrouted nets to route"
+
+# Detailed routes of the changed nets
+# The router keeps the other nets' wires and works only where a changed net or a violation lies.
+if {$unrouted} {
+    detailed_route -output_drc [stage_file reports/drc_5_3_eco.rpt] -verbose 1 -drc_report_iter_step 5
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations} {
+        error "eco: $violations routing violations remain, see [stage_file reports/drc_5_3_eco.rpt]"
+    }
 }
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
@@ -94,6 +332,7 @@ global_connect
 save_stage 5_3_eco
 
 # Timing after the repair
-extract_parasitics -ext_model_file $rules
+extract_scenes [stage_file 5_3_eco.spef]
+report_repair_state routed
 set report_stage 5_3_eco
 source [file join $flow_root scripts report_clocks.tcl]

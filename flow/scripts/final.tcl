@@ -3,12 +3,8 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join $flow_root scripts corners.tcl]
 set ::clock_tree_built 1
-# make layout leaves the post-route ECO out until its detailed routing is mended (r12), so this stage takes the
-# ECO's database only where the ECO was run.
-set source_stage 5_2_route
-if {[file exists [stage_file 5_3_eco.odb]]} {
-    set source_stage 5_3_eco
-}
+# The post-route ECO's database, which the ECO stage writes even where nothing needed repair
+set source_stage 5_3_eco
 load_stage $source_stage
 set_propagated_clock [all_clocks]
 

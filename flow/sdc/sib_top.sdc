@@ -79,7 +79,12 @@ set_output_delay {*}$cfg_outside -max 2000 [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
 # Scan ports
-# Chain 3 holds the register port's flops, so its ports count from clk_cfg, and scan_en from both clocks.
+# Chain 3 holds the register port's flops, so its ports count from clk_cfg. scan_en is one input, driven by the
+# tester against one reference, and counts from clk_core alone: at the core registers' mean clock arrival it is
+# late enough for the core chains' hold and early enough for the register port chain's setup within the 10 ns
+# shift period, so every scan enable pin stays timed in both checks. Counted from clk_cfg as well, it could change
+# as early as 84 ps after the edge, and the core chains, clocked some 500 ps later, would need that much hold delay
+# on every enable pin for a timing that the tester does not use.
 set cfg_scan_in [get_ports {scan_in[3]}]
 set cfg_scan_out [get_ports {scan_out[3]}]
 set core_scan_in {}
@@ -98,8 +103,6 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_outside -min 0 $core_scan_out
     set_input_delay {*}$cfg_outside -max 3000 $cfg_scan_in
     set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
-    set_input_delay {*}$cfg_outside -max 3000 -add_delay [get_ports scan_en]
-    set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
     set_output_delay {*}$cfg_outside -max 3000 $cfg_scan_out
     set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
 } else {
@@ -120,7 +123,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 # Register port bridge
 # The request and acknowledge levels cross through two-flop synchronizers while address, data and read data stay
 # held, so every path between the clocks needs only a bound of one core period. In shift mode the bound is set
-# between registers, since scan_en counts from both clocks there and its port paths are timed in each.
+# between registers, so that the scan ports and scan_en, which count from one clock each, stay timed into the other.
 if {$mode eq "func"} {
     set cfg_side [get_clocks clk_cfg]
     set core_side [get_clocks clk_core]

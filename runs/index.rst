@@ -211,11 +211,31 @@ count. Area is standard-cell area at the stage reached.
      - 0
      - 0 (router)
      - 7,707
+   * - r18
+     - flow at b6872a7 on the r17 partition views
+     - sib_top
+     - sign-off, routed
+     - +25.2
+     - 0
+     - -6.4 (FF); shift -460.5
+     - 0
+     - 0 (router)
+     - 5,827
+   * - r18
+     - the same, post-route ECO at 4da9b50
+     - sib_top
+     - sign-off, after the ECO
+     - +24.4
+     - 0
+     - +2.5 (FF); shift -44.7
+     - 0
+     - 0 (router)
+     - 5,834
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).
 
 Pictures of the placed levels: ``sib_top_placed.png`` (r08) and
 ``sib_part_placed.png`` (r07). Pictures of the routed and filled levels:
-``sib_top_routed.png`` (r13) and ``sib_part_routed.png`` (r17, the freeze
-outline).
+``sib_top_routed.png`` (r18, the freeze outline) and ``sib_part_routed.png``
+(r17, the freeze outline).

@@ -8,19 +8,20 @@ the tile east, four normalized 16-bit pixels a cycle. It is built in ASAP7 for 1
 
 ![Routed top level](runs/sib_top_routed.png)
 
-*Top level routed and filled on the first outline (run r13): front end and delay-line macros west, the four
-partitions in one row, the normalizer and its reciprocal tables east. The partition of the freeze outline is
-in `runs/sib_part_routed.png` (r17).*
+*Top level routed, ECO'd and filled on the freeze outline (run r18, `flow/scripts/picture.tcl` on the final
+database): front end and delay-line macros west, the four partitions in one row, the normalizer and its
+reciprocal tables east. The partition of the freeze outline is in `runs/sib_part_routed.png` (r17).*
 
-**Status: not signed off.** Neither level passes sign-off yet. The partition has been rebuilt on the
-outline of the freeze (94.176 x 211.680 um, the die 482.112 x 235.680 um, 2.05 to 1) and routed, and its
-whole `signoff run` passes 23 checks (DRC, LVS, equivalence, gate-level simulation and clocks among them)
-and fails on 15 ps of setup, 0.5 ps of hold, two clock buffer inputs over the transition limit, and eight
-nets without parasitics, which also stopped its power and IR runs (r17). Each has a fix committed and not
-yet run. The top's clock
-tree is now built by script (r16), which took its register spread at the tree from 558 ps to 47 ps and
-its hold buffers from 11.35% to 2.8% of cell area, and its global-route stage is being mended. The flow's
-routed timing now equals sign-off's (r14). Every open item is in `signoff/pending` and below.
+**Status: not signed off.** Neither level passes sign-off yet. Both levels are now routed on the outline
+of the freeze (partition 94.176 x 211.680 um, top 482.112 x 235.680 um, 2.05 to 1), and the post-route ECO
+works on routed databases and is part of `make layout`. The top, routed over the r17 partition and put
+through the ECO (r18), passes 26 of its sign-off checks, DRC, LVS, equivalence, clocks, electrical and IR
+(1.75% / 1.93%) among them; its only timing miss at sign-off is hold in shift mode from one scan input
+(-44.7 ps at SS on four registers), whose cause is fixed in its constraints and not yet run. The partition
+was rebuilt with the fixes that r17 called for and routed with no violation: setup -3.9 ps and hold
+-4.3 ps on its extraction, which the ECO took to 0.0 ps and +3.0 ps before routing its 47 new cells (r19).
+Flat timing of the r18 top with the r17 partitions misses hold by 27.6 ps at FF on the paths into the
+partitions' input registers, not yet explained. Every open item is in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -44,22 +45,22 @@ typical view only, so every figure through them is an estimate.
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | Core clock, sib_part | 0.952 ns, no negative slack | setup -14.9 ps at SS (sign-off, 50 endpoints, TNS -0.214 ns, no ECO) | r17, e326ee0 | open |
-| Core clock, sib_top | 0.952 ns, no negative slack | +1.4 ps at the tree on placement wires (final partition views); -696.7 ps at sign-off on the first outline | tree at 12957b8; r13 | open |
-| Hold at SS and FF | no negative slack, 5 ps uncertainty | sib_part -0.5 ps at FF (one endpoint); sib_top +10.0 ps at the tree | r17; tree at 12957b8 | open |
-| Shift mode | 10 ns | sib_part hold -0.5 ps at FF, the scan_in misses of r13 gone | r17 | open |
-| Flat timing | no negative slack | not run on the freeze outline; r13: setup -696.7 ps, hold -665.8 ps | r13 | open |
+| Core clock, sib_top | 0.952 ns, no negative slack | +24.4 ps at SS (sign-off, after the ECO), every mode and corner met | r18, 4da9b50 | met on the r17 partition views |
+| Hold at SS and FF | no negative slack, 5 ps uncertainty | sib_top func +2.5 ps at TT and FF (sign-off, after the ECO); sib_part -4.3 ps at FF routed, +3.0 ps after the ECO's repair before its routing | r18; r19 | open |
+| Shift mode | 10 ns | sib_top hold -44.7 ps at SS from `scan_in[0]` (four lane registers; constraints fixed, not run); setup met | r18 | open |
+| Flat timing | no negative slack | r18 top with r17 partitions: setup -14.8 ps at SS (inside r17), hold -27.6 ps at FF, -8.7 ps at TT (top to partition inputs); shift at SS met | r18, own check | open |
 | Flow against sign-off | within about 10 ps | equal to 0.1 ps on the r12 layout once the extraction is read into both scenes | r14 | met |
 | Macro hold at FF, partition | hold met with no buffer (R13) | 26.8 ps with no buffer at the tree, per-column branch (placement wires) | tree at 12957b8 | met at the tree |
-| Max data transition | 150 ps (about 100 ps in the base) | sib_part: data pins within the limit; two macro clock leaf inputs 166.8 ps (fixed at the tree, 34.8 ps) | r17 | open |
-| Clock-pin transition | 60 ps at typical (sign-off, ASAP7) | sib_part passes sign-off's clocks check; sib_top 40.7 ps at SS at the tree (own script) | r17; r16 | open at the top |
-| SLVT share | at most 28% of cells | sib_part 5.90% (3,309 of 56,093) | r17, own check | met on the partition |
-| Hold buffers | under 10% of cell area | sib_part 2.60%; sib_top 2.79% at the tree (was 11.35%) | r17; tree at 12957b8 | met on the partition |
-| Scan shift | every chain | 4 partition chains shift through on the routed netlist | r17, own check | met on the partition |
+| Max data transition | 150 ps (about 100 ps in the base) | sib_top met at sign-off after 13 port repeaters; sib_part 0 violations in the flow after routing (macro leaf inputs fixed) | r18; r19 | met at the top |
+| Clock-pin transition | 60 ps at typical (sign-off, ASAP7) | sib_top 31.8 ps at TT (sign-off clocks check); own clock-path check 108.1 ps at SS against 150; sib_part passed in r17 | r18; r17 | met |
+| SLVT share | at most 28% of cells | sib_top 1.64% (657 of 39,982); all levels 5.26% with the r17 partitions; sib_part 5.0% after the ECO's swaps | r18, own check; r19 | met |
+| Hold buffers | under 10% of cell area | sib_top 3.56% (2,852 buffers); sib_part 2.60% | r18; r17 | met |
+| Scan shift | every chain | the top's chains and the partition's 4 shift through on the routed netlists | r18; r17 | met |
 | Partition utilization | 54% | 52.0% on the scan netlist, 62.4% on the final layout | r17, own check | met |
 | Outline | about twice as wide as tall; at most 20,300 and 115,000 um2 | 94.176 x 211.680 um (19,935 um2); top 482.112 x 235.680 um (113,624 um2, 2.05 to 1) | r15, r16 | met by the floorplan |
 | Top channels | at most 12 um | 11.664 um | r16 | met |
-| Routing layers | partition M1-M6, top M1-M7 | partition routed with no router violation, M2 55.6% and M3 65.1% at global route | r17 | met on the partition |
-| Static IR drop | 0.5% partition, 2.5% top | r13 layouts: partition 0.63% / 0.61%, top 4.23% / 3.77% with the partitions counted; redrawn top grid 1.79% / 1.96% (flow's own analysis, estimate) | r13, grid at 515c014 | open |
+| Routing layers | partition M1-M6, top M1-M7 | both levels routed with no router violation; top M2 25.8% and M3 18.6% at global route | r17, r18, r19 | met |
+| Static IR drop | 0.5% partition, 2.5% top | top 1.75% VDD / 1.93% VSS at sign-off with each partition at 45.4 mW; partition 0.63% / 0.61% on the r13 layout | r18; r13 | met at the top, open for the partition |
 | Readout latency | at most 14 cycles | 12 | bench workload, RTL | met on RTL |
 | Readout gaps | 0 | 0 | bench workload, RTL | met on RTL |
 | Trajectory dwells | 160,000 | 160,000 | bench workload, RTL | met on RTL |
@@ -69,7 +70,7 @@ typical view only, so every figure through them is an estimate.
 | Mutants, sib_top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | bridge change, 266819f | met |
 | Mutants, sib_part | 26 of 30, 14 of 20 control | passes; 76.7% by the system bench alone, which a release counts | CI, 9c13585 | met, open for the release |
 | Cells, sib_part | about 23,000 (estimate) | 56,093 on the final layout | r17 | twice the estimate |
-| Cells, sib_top | about 16,000 (estimate) | 35,891 placed | r11 | twice the estimate |
+| Cells, sib_top | about 16,000 (estimate) | 39,982 on the final layout | r18 | twice the estimate |
 
 The cell estimates were low: every queue entry takes up to four hits a cycle, and the normalizer's
 product is exact. `QUEUE_DEPTH` is 5, the reference model's smallest depth with no drop on the
@@ -116,17 +117,16 @@ Results live under `build/`, which may be a link to a cache folder. CI starts fr
 
 The items listed in `signoff/pending`, and these, in order:
 
-- The partition's next run takes the fixes found on r17: a buffer per macro column in the memory clock
-  branch, scan port buffers named without brackets, and `test_mode` repaired from placement on. The
-  post-route ECO should then close its last 15 ps of setup and 0.5 ps of hold.
-- The post-route ECO. It is scripted, but its detailed route on a routed database went to hundreds of
-  thousands of markers (r12), so `make layout` leaves it out and `make eco` runs it alone. The B stepping
-  (`make stepping-b`, `signoff/*_eco.toml`) rests on it and has not run.
-- The top's global-route stage: on global-route wires the long east-west nets of the top read up to 405 ps
-  of setup miss, and the repair inside the incremental global route stopped with GRT-0228. The top has not
-  been routed on the freeze outline.
-- The partition's detailed route took 160 minutes on a shared machine; the M2 and M3 adjustment did not
-  shorten it (r17).
+- The partition's sign-off on its rebuilt, ECO'd layout (r19), then the top again on the new partition
+  views, with the constraints that give the scan inputs their arrival in the flow's functional mode.
+- Flat hold at FF from the top's slot channel registers into the partitions' input registers (-27.6 ps in
+  r18): the partition's capture clock arrives 139 ps after the launch in flat timing, which the timing
+  view did not show to the top. The cause is not found yet.
+- The post-route ECO's detailed route sweeps the whole block in each of its passes, whatever the number of
+  new nets: 39 minutes on the top for 167 nets, about 25 minutes a pass on the partition on four threads.
+  Threshold-voltage swaps, which need no routing, therefore come first.
+- The B stepping (`make stepping-b`, `signoff/*_eco.toml`) has its steps and has not run.
+- The partition's detailed route took 157 minutes (r19) on a shared machine.
 - `make signoff` has its steps, but has not been run end to end from a clean checkout; this session ran
   them one by one.
 - At a release sign-off counts only the system testbench for the partition's mutants, 76.7% today.

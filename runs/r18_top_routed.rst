@@ -91,10 +91,13 @@ SLVT 1.64% of the top's cells and 5.26% of all levels' cells, clock-path slew
 shift through, floorplan check passed (channels and chains).
 
 Sign-off on the ECO'd layout (``-D top_build=build/flow/top_g_eco``, from the
-project tree, lock compared) is described below. Its parasitics, placement,
-routing, LVS, equivalence, crossings, structure, clocks and electrical items
-all pass; the ``electrical`` and ``clocks`` groups fail only on their stale
-pending rows. Static drop with each partition counted at 45.4 mW is 1.75% on
+project tree, lock compared, 60 minutes on 6 threads) ended SIGNOFF FAIL with
+24 checks passed: lock, size, design, structure, crossings, placement, grid,
+parasitics, corners, equiv, coverage, constrained, exceptions, sdc, lvs,
+routing, power, bench, macros, gatesim, rtl, mutants, drc and goals.
+``electrical``, ``clocks`` and ``ir`` passed every item and failed only on
+their stale pending rows, which this record removes; ``levels`` and
+``record`` stay open. Static drop with each partition counted at 45.4 mW is 1.75% on
 VDD and 1.93% on VSS. Hold misses in shift mode only: -44.7 ps at SS (-39.4 ps
 at FF) from ``scan_in[0]`` to the scan inputs of four lane input registers.
 The flow had never timed those paths, since the top's constraints gave the

@@ -15,9 +15,11 @@ reciprocal tables east. The partition of the freeze outline is in `runs/sib_part
 **Status: not signed off.** Neither level passes sign-off yet. Both levels are now routed on the outline
 of the freeze (partition 94.176 x 211.680 um, top 482.112 x 235.680 um, 2.05 to 1), and the post-route ECO
 works on routed databases and is part of `make layout`. The top, routed over the r17 partition and put
-through the ECO (r18), passes 26 of its sign-off checks, DRC, LVS, equivalence, clocks, electrical and IR
-(1.75% / 1.93%) among them; its only timing miss at sign-off is hold in shift mode from one scan input
-(-44.7 ps at SS on four registers), whose cause is fixed in its constraints and not yet run. The partition
+through the ECO (r18), passes 24 sign-off checks (DRC, LVS, equivalence and gate-level simulation among
+them), and every item of clocks, electrical and IR (1.75% / 1.93%), which failed only on pending rows now
+removed. Its only timing miss at sign-off is hold in shift mode from one scan input (-44.7 ps at SS on four
+registers), whose cause is fixed in its constraints and not yet run; `levels` stays open until the
+partition passes. The partition
 was rebuilt with the fixes that r17 called for and routed with no violation: setup -3.9 ps and hold
 -4.3 ps on its extraction, which the ECO took to 0.0 ps and +3.0 ps before routing its 47 new cells (r19).
 Flat timing of the r18 top with the r17 partitions misses hold by 27.6 ps at FF on the paths into the

@@ -16,8 +16,16 @@ build=$(cd "$build" && pwd)
 order="synth scan floorplan tapcell pdn global_place detail_place check abstract picture cts global_route detail_route eco final views"
 mkdir -p "$build/stamps"
 
+# Each file counts by its content and its name: its path inside the checkout, or its own name for a file outside
+# it (a partition's views), so that the same content gives the same key in a checkout at another path.
 content_of() {
-    find "$@" -type f 2>/dev/null | LC_ALL=C sort | xargs -r sha256sum | sha256sum | cut -d' ' -f1
+    find "$@" -type f 2>/dev/null | LC_ALL=C sort | while read -r file; do
+        case $file in
+            "$root"/*) name=${file#"$root"/} ;;
+            *) name=$(basename "$file") ;;
+        esac
+        echo "$(sha256sum <"$file" | cut -d' ' -f1) $name"
+    done | sha256sum | cut -d' ' -f1
 }
 
 stage_key() {

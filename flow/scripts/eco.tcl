@@ -218,8 +218,11 @@ report_repair_state "hold swaps"
 if {[worst_slack -max] < 0} {
     repair_timing -setup -repair_tns 0 -max_iterations 300 -max_utilization 90
 }
+# Hold is repaired to a small margin, since the new nets' routes differ from their placement estimate: on the top
+# routed on the freeze outline, +0.1 ps before routing read -0.7 ps after it (r18).
+set eco_hold_margin 3
 if {[worst_slack -min] < 0} {
-    repair_timing -hold -max_utilization 90
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 90
 }
 report_repair_state repaired
 

@@ -231,6 +231,16 @@ count. Area is standard-cell area at the stage reached.
      - 0
      - 0 (router)
      - 5,834
+   * - r19
+     - c24ad46 RTL, flow at b6872a7
+     - sib_part
+     - sign-off, routed, before the ECO
+     - -3.9
+     - -0.010
+     - -4.3 (FF)
+     - 0
+     - 0 (router)
+     - 7,727
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).

@@ -75,8 +75,9 @@ shift through.
 The ECO's routing
 -----------------
 
-The detailed router's incremental passes over the 94 new nets left 1,341
-markers after its first pass and 975 after its second, each pass sweeping the
-whole partition in 15 to 30 minutes on 8 threads beside the other runs. The
+The detailed router's incremental passes over the 94 new nets left 1,502
+markers after its first pass (28 minutes) and 975 after its second (21
+minutes), each pass sweeping the whole partition on 8 threads beside the
+other runs. The
 run had not ended when this record was written; its database and sign-off are
 left to the next run.

@@ -76,8 +76,9 @@ The ECO's routing
 -----------------
 
 The detailed router's incremental passes over the 94 new nets left 1,502
-markers after its first pass (28 minutes) and 975 after its second (21
-minutes), each pass sweeping the whole partition on 8 threads beside the
-other runs. The
+markers after its first pass (28 minutes), 975 after its second (21 minutes)
+and 953 after its third (12 minutes), each pass sweeping the whole partition
+on 8 threads beside the other runs; the passes that repair markers had just
+begun. The
 run had not ended when this record was written; its database and sign-off are
 left to the next run.

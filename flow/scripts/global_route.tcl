@@ -105,12 +105,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_file reports/congestion_5_1_repair_design.rpt]
 
-# Setup, then hold with the margin of the tree stage
+# Setup, then hold with a margin for routing, larger than the tree stage's
+# On this stage's estimate, +8.7 ps of hold at FF read -4.3 ps once the partition was routed and extracted (r19),
+# and flat timing at the top reads a block's own hold a few picoseconds lower still. Hold is repaired to 20 ps here
+# so that the routed block holds without the ECO's buffers, whose routing swept the whole block in every pass.
+set routed_hold_margin 20
 # Global-route parasitics read within a few picoseconds of the extracted partition (r12), where the placement
 # estimate read 45 ps long, so the last setup repair before routing is made here.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization 90
-repair_timing -hold -hold_margin $hold_margin -max_utilization 90
+repair_timing -hold -hold_margin $routed_hold_margin -max_utilization 90
 detailed_placement
 
 # Fresh routes, then a second repair
@@ -122,7 +126,7 @@ global_route -congestion_report_file [stage_file reports/congestion_5_1_repair_t
 estimate_parasitics -global_routing
 repair_design -slew_margin $data_slew_margin
 repair_timing -setup -repair_tns 100 -max_utilization 90 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -max_utilization 90
+repair_timing -hold -hold_margin $routed_hold_margin -max_utilization 90
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_file reports/congestion_5_1_second_repair.rpt]

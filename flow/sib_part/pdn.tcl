@@ -17,6 +17,14 @@ set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 set strip_left [expr {$core_x + [ord::dbu_to_microns [[[ord::get_db] findMaster $bank_macro] getWidth]] + $macro_halo_x}]
 set strap_offset [expr {fmod($strip_left + 0.06 - $core_x, 5.4)}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_offset
+# A second pair 2.7 um inside each edge pair halves the strap pitch beside the macros: the memory clock leaf
+# buffer there dropped 0.51% on VSS, against the 0.5% limit and 0.39% on VDD (r19 sign-off).
+set strip_right [expr {[ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMax]] - ($strip_left - $core_x)}]
+set east_edge_offset [expr {$strap_offset + 5.4 * floor(($strip_right - $core_x - $strap_offset) / 5.4)}]
+foreach offset [list [expr {$strap_offset + 5.4 * round(($strip_left - $core_x - $strap_offset) / 5.4) + 2.7}] \
+        [expr {$east_edge_offset - 2.7}]] {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

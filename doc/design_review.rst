@@ -11,7 +11,10 @@ the outline change at the freeze by one reviewer who had no part in it, who
 read the requirements and the amended plan with the first routed layout's
 figures, and found no failing case for the scripted top clock tree, whose
 skew at FF and hold across the partition boundary are read from its first
-run. Each finding was fixed in the plan or the RTL, or is stated in the
+run. The G row comes from a review of a change to the partition's power grid
+by one reviewer who had no part in it, who read the grid script, the plan and
+the placed database before the change's first routed run. Each finding was
+fixed in the plan or the RTL, or is stated in the
 specification, and the last column names the
 test or run that covers it. Test names are testbench runs (``test=...``),
 Murphi models (``bridge``, ``bank``), simulations and sign-off or layout
@@ -267,3 +270,19 @@ bridge is, so S2 is not yet covered by sign-off.
        south band.
      - floorplan check (centred columns), the placed partition's congestion
        map and per-bank worst setup paths at global route (r15)
+   * - G1
+     - The partition grid's west edge VSS strap started exactly on the macro
+       keep-out (x 19.744 um), and pdngen left out its M2 to M5 vias on every
+       rail that shares an M4 track with a macro pin, 160 of 385 kept. The
+       memory clock leaf buffer's VSS rail had none, and it dropped 0.51% on
+       VSS against 0.39% on VDD (r19). A proposed second strap pair 2.7 um
+       inside each edge only shortened the path to the next via, and its
+       east offset followed the west-based pitch, so a die one 0.432 um step
+       narrower put the east VDD strap in the keep-out.
+     - moderate
+     - The M5 pitch is offset 0.12 um further in, so that every strip strap
+       keeps its 385 (VSS) or 384 (VDD) via stacks, and the grid stage fails
+       when the strap nearest either strip edge stands less than 0.12 um or
+       more than 1.2 um inside it. The extra pairs were dropped.
+     - via count per strap on the regenerated grid; sign-off's ``ir`` check
+       on the next routed partition (r20)

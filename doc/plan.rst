@@ -852,7 +852,11 @@ Each partition has M1 and M2 followpins, and straps on M5 (0.12 um) and M6
 (0.288 um) in VDD and VSS pairs every 5.4 um. The M5 pairs are offset so that
 one pair stands just inside each edge of the logic strip, because a clock
 buffer at the end of a strip row, 3 um from the nearest pair, dropped 0.63%
-on the r13 layout. The M5 straps also run over the macros to reach their M4
+on the r13 layout. Each edge pair stands 0.12 um clear of the macro keep-out.
+On the keep-out's edge, pdngen left out the vias of every rail that shares an
+M4 track with a macro pin (225 of 385 on the west VSS strap), and the memory
+clock leaf buffer on such a rail dropped 0.51% on VSS against 0.39% on VDD
+(r19). The M5 straps also run over the macros to reach their M4
 supply stripes. The partition's supply pins are on M6. The top has the same
 rails and M5 and M6 straps for its own cells, with an extra M5 pair inside
 each row end beside a keep-out, M7 straps (0.544 um every 10.8 um) over the

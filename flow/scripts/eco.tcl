@@ -310,14 +310,19 @@ global_route -end_incremental
 dict for {net wire} $detached {
     $wire attach $net
 }
+
+# Every net left without a wire is routed, not only the changed ones: two threshold-voltage swaps by repair_timing
+# left 11 nets of the swapped cells without their wires (r20), though a swap keeps footprint and pins.
 set unrouted 0
-foreach net [dict keys $changed_nets] {
-    if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+set lost 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
         incr unrouted
+        incr lost [expr {![dict exists $changed_nets $net]}]
     }
 }
 puts "eco: $added cells added, $removed removed, $resized resized, $swapped swapped in threshold voltage, $moved moved"
-puts "eco: $unrouted nets to route"
+puts "eco: $unrouted nets to route, $lost of them unchanged nets that lost their wires"
 
 # Detailed routes of the changed nets
 # The router keeps the other nets' wires and works only where a changed net or a violation lies.

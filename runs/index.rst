@@ -241,6 +241,16 @@ count. Area is standard-cell area at the stage reached.
      - 0
      - 0 (router)
      - 7,727
+   * - r20
+     - c24ad46 RTL, flow at 5041693
+     - sib_part
+     - sign-off, routed, before the ECO
+     - -2.0
+     - -0.004
+     - +11.3 (FF)
+     - 0
+     - 0 (router)
+     - 7,960
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).

@@ -65,12 +65,14 @@ Sign-off of the routed layout before the ECO
 As in r19, the routed database was also taken through fill, GDS and views
 alone (``build/flow/part_pre``, ``5_2_route.odb`` copied as the ECO's
 output) and given a whole ``signoff run`` (``--out build/signoff/part_pre``,
-40 minutes on 5 jobs beside the ECO):
+44 minutes on 5 jobs beside the ECO):
 
-* Every check passed but ``slack``, ``ir`` and ``record``: lock, placement,
-  size, structure, grid, design, lvs, crossings, equiv, macros, parasitics,
-  electrical, corners, coverage, routing, bench, power, gatesim (20 of 20),
-  drc, exceptions, constrained, clocks, sdc and mutants.
+* SIGNOFF FAIL with 26 checks passed: lock, placement, size, structure,
+  grid, design, lvs, crossings, equiv, macros, parasitics, electrical,
+  corners, coverage, routing, bench, power (45.8 mW), gatesim (20 of 20),
+  drc, exceptions, constrained, clocks (port-register skew 38.0 ps,
+  clock-pin transition 52.7 ps at TT against 60), sdc, mutants, rtl and
+  goals. ``record`` is open, since no run has been recorded.
 * ``ir`` passed every item and failed only on its stale pending row, now
   removed: VDD 0.35% and VSS 0.39% against 0.5%, where r19 read 0.39% and
   0.51%.
@@ -85,6 +87,13 @@ mode        setup, SS / TT / FF (ps)  hold, SS / TT / FF (ps)
 func        -2.0 / +132.4 / +207.5    +35.5 / +24.3 / +11.3
 shift       +1532 / +2330 / +2775     +35.5 / +24.3 / +11.3
 ==========  ========================  ========================
+
+Own checks on that layout (``build/checks_r20``): utilization 52.0% on the
+scan netlist and 64.4% on the final layout, hold buffers 5.58% of cell area
+(6,094), SLVT 5.70% (3,404 of 59,678), clock-path slew 143.9 ps at worst
+against 150, every chain found on the floorplan check. The floorplan check
+stopped with an unclear stream error when pointed at the copied build, which
+holds no tap-stage database; it passed on the partition's own build folder.
 
 What was not run
 ----------------

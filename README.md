@@ -14,9 +14,9 @@ reciprocal tables east. The routed partition is in `runs/sib_part_routed.png` (r
 
 **Status: not signed off.** Neither level passes sign-off yet. Both levels are routed on the outline of
 the freeze (partition 94.176 x 211.680 um, top 482.112 x 235.680 um, 2.05 to 1). The partition was rebuilt
-on a corrected power grid, with hold repaired to 20 ps before routing (r20). Its routed layout passes every
-sign-off check but `slack` and `record`: DRC, LVS, equivalence, gate-level simulation, electrical, power,
-clocks and IR (0.35% VDD, 0.39% VSS against 0.5%) among them, with hold met at every corner (+11.3 ps at
+on a corrected power grid, with hold repaired to 20 ps before routing (r20). Its routed layout passes 26
+sign-off checks, every one but `slack` and `record` once the stale IR row is removed: DRC, LVS, equivalence,
+gate-level simulation, electrical, power (45.8 mW), clocks and IR (0.35% VDD, 0.39% VSS against 0.5%) among them, with hold met at every corner (+11.3 ps at
 FF). It misses setup by 2.0 ps at SS on 3 endpoints. The post-route ECO's two threshold-voltage swaps take
 that to +0.2 ps, but they left 11 nets without wires, which the ECO now routes; that route and the ECO'd
 partition's sign-off have not finished. The top, routed over the r17 partition and put through the ECO
@@ -54,7 +54,7 @@ typical view only, so every figure through them is an estimate.
 | Flow against sign-off | within about 10 ps | equal to 0.1 ps on the r12 layout once the extraction is read into both scenes | r14 | met |
 | Macro hold at FF, partition | hold met with no buffer (R13) | 26.8 ps with no buffer at the tree, per-column branch (placement wires) | tree at 12957b8 | met at the tree |
 | Max data transition | 150 ps (about 100 ps in the base) | both levels within the limit at sign-off: the top after 13 port repeaters, the partition with the macro clock branch buffered per column | r18; r20 | met |
-| Clock-pin transition | 60 ps at typical (sign-off, ASAP7) | sib_top 31.8 ps (sign-off clocks check), own clock-path check 108.1 ps at SS against 150 (r18); sib_part passes sign-off's clocks check (r20) | r18; r20 | met |
+| Clock-pin transition | 60 ps at typical (sign-off, ASAP7) | sib_top 31.8 ps, sib_part 52.7 ps at TT (sign-off clocks check); own clock-path check 108.1 ps and 143.9 ps at SS against 150 | r18; r20 | met |
 | SLVT share | at most 28% of cells | sib_top 1.64% (657 of 39,982); sib_part 5.70% (3,404 of 59,678); all levels 5.26% with the r17 partitions | r18, r20, own check | met |
 | Hold buffers | under 10% of cell area | sib_top 3.56% (2,852 buffers); sib_part 5.58% (6,094) | r18; r20, own check | met |
 | Scan shift | every chain | the top's chains and the partition's 4 shift through on the routed netlists | r18; r19 | met |

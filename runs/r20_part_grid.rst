@@ -91,7 +91,7 @@ shift       +1532 / +2330 / +2775     +35.5 / +24.3 / +11.3
 Own checks on that layout (``build/checks_r20``): utilization 52.0% on the
 scan netlist and 64.4% on the final layout, hold buffers 5.58% of cell area
 (6,094), SLVT 5.70% (3,404 of 59,678), clock-path slew 143.9 ps at worst
-against 150, every chain found on the floorplan check. The floorplan check
+against 150, and all four chains shift through on the routed netlist. The floorplan check
 stopped with an unclear stream error when pointed at the copied build, which
 holds no tap-stage database; it passed on the partition's own build folder.
 

@@ -57,7 +57,7 @@ typical view only, so every figure through them is an estimate.
 | Clock-pin transition | 60 ps at typical (sign-off, ASAP7) | sib_top 31.8 ps, sib_part 52.7 ps at TT (sign-off clocks check); own clock-path check 108.1 ps and 143.9 ps at SS against 150 | r18; r20 | met |
 | SLVT share | at most 28% of cells | sib_top 1.64% (657 of 39,982); sib_part 5.70% (3,404 of 59,678); all levels 5.26% with the r17 partitions | r18, r20, own check | met |
 | Hold buffers | under 10% of cell area | sib_top 3.56% (2,852 buffers); sib_part 5.58% (6,094) | r18; r20, own check | met |
-| Scan shift | every chain | the top's chains and the partition's 4 shift through on the routed netlists | r18; r19 | met |
+| Scan shift | every chain | the top's chains and the partition's 4 shift through on the routed netlists | r18; r20 | met |
 | Partition utilization | 54% | 52.0% on the scan netlist, 64.4% on the final layout | r20, own check | met |
 | Outline | about twice as wide as tall; at most 20,300 and 115,000 um2 | 94.176 x 211.680 um (19,935 um2); top 482.112 x 235.680 um (113,624 um2, 2.05 to 1) | r15, r16 | met by the floorplan |
 | Top channels | at most 12 um | 11.664 um | r16 | met |

@@ -55,9 +55,10 @@ it had no net to route, but 11 nets of the swapped cells had lost their wires
 (``design_is_routed -verbose`` named them, one a clock leaf net), though a
 swap keeps the footprint and the pins. The ECO now routes every net left
 without a wire (d37ce80), and its detailed route was run on those 11 nets.
-That route was still running when this record was written (a first attempt
-was stopped by the kernel's out-of-memory kill, with a paused top run still
-holding its memory), so the ECO'd partition has no sign-off yet.
+A first attempt at that route was stopped by the kernel's out-of-memory
+kill, with a paused top run still holding its memory. The second was stopped
+in its first pass, which sweeps the whole block, because it could not end in
+the time left. The ECO'd partition therefore has no sign-off yet.
 
 Sign-off of the routed layout before the ECO
 --------------------------------------------

@@ -1,6 +1,10 @@
 # Pyrrhotite-SIB build: models, flow stages, checks and sign-off
 
 THREADS ?= 4
+# Layout threads per level: the thread count enters each stage's key (runs repeat exactly only at the same count),
+# so these stay pinned, and a stage built at them is found again by a later run.
+PART_THREADS ?= 12
+TOP_THREADS ?= 8
 PART_BUILD ?= build/flow/sib_part
 TOP_BUILD ?= build/flow/sib_top
 CI_BUILD ?= build/ci
@@ -31,21 +35,21 @@ model:
 # Layout, each stage skipped while its inputs are unchanged
 # place stops after detailed placement; layout goes on to GDS and the views.
 part:
-	flow/run.sh sib_part $(PART_BUILD) $(PLACE_STAGES) abstract
+	FLOW_THREADS=$(PART_THREADS) flow/run.sh sib_part $(PART_BUILD) $(PLACE_STAGES) abstract
 
 top: part
-	PART_BUILD=$(abspath $(PART_BUILD)) flow/run.sh sib_top $(TOP_BUILD) $(PLACE_STAGES)
+	FLOW_THREADS=$(TOP_THREADS) PART_BUILD=$(abspath $(PART_BUILD)) flow/run.sh sib_top $(TOP_BUILD) $(PLACE_STAGES)
 
 place: part top
 
 layout:
-	flow/run.sh sib_part $(PART_BUILD) $(PART_STAGES)
-	PART_BUILD=$(abspath $(PART_BUILD)) flow/run.sh sib_top $(TOP_BUILD) $(TOP_STAGES)
+	FLOW_THREADS=$(PART_THREADS) flow/run.sh sib_part $(PART_BUILD) $(PART_STAGES)
+	FLOW_THREADS=$(TOP_THREADS) PART_BUILD=$(abspath $(PART_BUILD)) flow/run.sh sib_top $(TOP_BUILD) $(TOP_STAGES)
 
 # Post-route ECO of both levels alone, on their routed databases (also part of layout)
 eco:
-	flow/run.sh sib_part $(PART_BUILD) eco
-	PART_BUILD=$(abspath $(PART_BUILD)) flow/run.sh sib_top $(TOP_BUILD) eco
+	FLOW_THREADS=$(PART_THREADS) flow/run.sh sib_part $(PART_BUILD) eco
+	FLOW_THREADS=$(TOP_THREADS) PART_BUILD=$(abspath $(PART_BUILD)) flow/run.sh sib_top $(TOP_BUILD) eco
 
 # B stepping: the post-route ECO on a copy of each level's A-stepping routed database, partitions first
 # The detailed route's stamp is copied too, since the ECO stage's key counts from it.
@@ -53,10 +57,10 @@ stepping-b: layout
 	mkdir -p $(PART_BUILD_B)/stamps $(TOP_BUILD_B)/stamps
 	cp $(PART_BUILD)/5_2_route.odb $(PART_BUILD)/5_2_route.spef $(PART_BUILD_B)/
 	cp $(PART_BUILD)/stamps/detail_route.key $(PART_BUILD_B)/stamps/
-	SIB_STEPPING=B flow/run.sh sib_part $(PART_BUILD_B) $(ECO_STAGES)
+	FLOW_THREADS=$(PART_THREADS) SIB_STEPPING=B flow/run.sh sib_part $(PART_BUILD_B) $(ECO_STAGES)
 	cp $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(TOP_BUILD_B)/
 	cp $(TOP_BUILD)/stamps/detail_route.key $(TOP_BUILD_B)/stamps/
-	SIB_STEPPING=B PART_BUILD=$(abspath $(PART_BUILD_B)) flow/run.sh sib_top $(TOP_BUILD_B) $(ECO_STAGES)
+	FLOW_THREADS=$(TOP_THREADS) SIB_STEPPING=B PART_BUILD=$(abspath $(PART_BUILD_B)) flow/run.sh sib_top $(TOP_BUILD_B) $(ECO_STAGES)
 
 # Hand-off views of both levels and both steppings: GDS, LEF, Liberty and SPEF per corner, netlist and SDC
 # The kit has one set of extraction rules, so the three corners' SPEF files hold the same extraction.
@@ -77,8 +81,8 @@ handoff: layout stepping-b
 	done
 
 picture: place
-	flow/run.sh sib_part $(PART_BUILD) picture
-	PART_BUILD=$(abspath $(PART_BUILD)) flow/run.sh sib_top $(TOP_BUILD) picture
+	FLOW_THREADS=$(PART_THREADS) flow/run.sh sib_part $(PART_BUILD) picture
+	FLOW_THREADS=$(TOP_THREADS) PART_BUILD=$(abspath $(PART_BUILD)) flow/run.sh sib_top $(TOP_BUILD) picture
 
 # Own checks
 reset-x:
@@ -100,7 +104,7 @@ early: place
 # Every level to GDS, the sign-off command and the own checks; runs for hours, outside CI
 signoff:
 	PART_STAGES="$(PART_STAGES)" TOP_STAGES="$(TOP_STAGES)" PART_BUILD=$(PART_BUILD) TOP_BUILD=$(TOP_BUILD) \
-	    THREADS=$(THREADS) bash scripts/signoff.sh
+	    THREADS=$(THREADS) PART_THREADS=$(PART_THREADS) TOP_THREADS=$(TOP_THREADS) bash scripts/signoff.sh
 
 # Continuous integration
 ci:

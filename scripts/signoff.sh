@@ -10,20 +10,22 @@ logs=build/signoff_logs
 mkdir -p "$logs"
 prefix=signoff
 source scripts/steps.sh
-export FLOW_THREADS=$threads
+# Layout threads per level, pinned since the count enters each stage's key
+part_threads=${PART_THREADS:-12}
+top_threads=${TOP_THREADS:-8}
 
 # Layout
-step layout_sib_part flow/run.sh sib_part "$part" $PART_STAGES
-step layout_sib_top env PART_BUILD="$(pwd)/$part" flow/run.sh sib_top "$top" $TOP_STAGES
+step layout_sib_part env FLOW_THREADS=$part_threads flow/run.sh sib_part "$part" $PART_STAGES
+step layout_sib_top env FLOW_THREADS=$top_threads PART_BUILD="$(pwd)/$part" flow/run.sh sib_top "$top" $TOP_STAGES
 step power_sources cmp "$top/power_sources.toml" signoff/sib_top_power.toml
 
 # B stepping: the post-route ECO on a copy of each level's routed database, partitions first
 part_b=${PART_BUILD_B:-build/flow/sib_part_b}
 top_b=${TOP_BUILD_B:-build/flow/sib_top_b}
 step copy_sib_part_b sh -c "mkdir -p $part_b/stamps && cp $part/5_2_route.odb $part/5_2_route.spef $part_b/ && cp $part/stamps/detail_route.key $part_b/stamps/"
-step eco_sib_part_b env SIB_STEPPING=B flow/run.sh sib_part "$part_b" eco final views
+step eco_sib_part_b env FLOW_THREADS=$part_threads SIB_STEPPING=B flow/run.sh sib_part "$part_b" eco final views
 step copy_sib_top_b sh -c "mkdir -p $top_b/stamps && cp $top/5_2_route.odb $top/5_2_route.spef $top_b/ && cp $top/stamps/detail_route.key $top_b/stamps/"
-step eco_sib_top_b env SIB_STEPPING=B PART_BUILD="$(pwd)/$part_b" flow/run.sh sib_top "$top_b" eco final views
+step eco_sib_top_b env FLOW_THREADS=$top_threads SIB_STEPPING=B PART_BUILD="$(pwd)/$part_b" flow/run.sh sib_top "$top_b" eco final views
 
 # Sign-off command, which passes only with SIGNOFF PASS
 verdict() {

@@ -43,19 +43,10 @@ if {[file exists $tree_script]} {
 } else {
     clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 
-    # Long clock wires
-    # The tree builder times its wires at M5's resistance (19 ohm/um), but the routed tree extracts at about
-    # 50 ohm/um with its vias and jogs: the r21 partition's upper tree nets (a BUFx24 to 10 to 13 leaf buffers over
-    # 46 to 95 um, and the port's 103 um net to the root) reached 122 to 144 ps at SS where the placement estimate
-    # gave about 72, against the B stepping's 110 ps, which the frozen tree's pins are held to as well. With the
-    # clock wire set to the platform's own clock estimate (51.4 ohm/um) and 0.19 fF/um, that estimate gives 134 to
-    # 173 ps on those pins, and wires over 35 um get repeaters: on the r21 placement, 44 repeaters on 21 nets and no
-    # clock pin over 80 ps by the same estimate. They go in before the memories' branch is timed against the
-    # registers. A level with a tree script of its own builds its trunk to its own spacing.
-    set_wire_rc -clock -resistance 0.0514 -capacitance 0.19
-    estimate_parasitics -placement
-    repair_clock_nets -max_wire_length 35
-    set_wire_rc -clock -layer M5
+    # Long tree nets split without adding stages, and the port's net to the root repeated once (cts_split.tcl)
+    source [file join $flow_root scripts cts_split.tcl]
+    split_tree_nets 20
+    root_repeater $clock_port [lindex $clock_buffers 0]
 }
 set_propagated_clock [all_clocks]
 if {[llength $macro_clock_pins]} {

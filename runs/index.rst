@@ -291,12 +291,22 @@ count. Area is standard-cell area at the stage reached.
      - 0
      - 0 (router)
      - 7,966
+   * - r24
+     - c24ad46 RTL, top built at 191ed8e on the r21 partition's corrected views
+     - sib_top
+     - sign-off, after the ECO (SIGNOFF PASS); flat timing met
+     - +6.4
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 (rule deck)
+     - 5,977
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).
 
 Pictures of the placed levels: ``sib_top_placed.png`` (r08) and
 ``sib_part_placed.png`` (r07). Pictures of the routed and filled levels:
-``sib_top_routed.png`` (r18, the freeze outline) and ``sib_part_routed.png``
+``sib_top_routed.png`` (r24) and ``sib_part_routed.png``
 (r20, the routed partition before its ECO, whose 52 threshold-voltage swaps
 in r21 moved nothing).

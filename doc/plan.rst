@@ -962,7 +962,22 @@ the r21 partition). With the tree frozen, the B stepping therefore needs a
 base tree whose pins meet 110 ps at every corner. The r20 partition's tree
 does not: 10 of its pins read 110 to 144 ps (the own clock-path check's 143.9
 ps at SS), so its B stepping cannot pass ``electrical`` until the base tree is
-built to that limit. The base is
+built to that limit. Those pins are the inputs of the leaf buffers, where the
+tree builder's last H-tree level drives 10 to 13 of them from one BUFx24 over
+46 to 95 um, and the root buffer, 103 um from the port. Their transition is
+set by the wire: the routed tree extracts at about 50 ohm/um, where the tree
+builder times M5 at 19, so it reads about half of it at placement. Repeaters on
+the long wires (``repair_clock_nets``) added stages to some branches only and
+spread the registers' insertion delay over 114 ps at SS against 48 ps (r25, its
+first tree, stopped at global route). The tree stage therefore splits each
+such net's loads into groups of at most 20 um and gives each group a copy of
+the net's driver, fed from the driver's own input net and placed half way from
+the driver to the group's centre, so that every branch keeps its number of
+stages; the port's net to the root buffer, which every register shares, gets
+one repeater half way. On the r21 placement, with the wire timed at the
+platform's clock estimate (51.4 ohm/um, which the extraction matches on the
+worst nets), the worst tree input fell from 173 to 109 ps and the spread stayed
+at 48 ps. The base is
 built with data slew repaired to about 100 ps on global-route estimates and
 with free sites spread through the core at 54% utilization, so that hold and
 slew fixes can go in place. Routed and extracted, 40 data nets of the r20

@@ -815,7 +815,8 @@ figure at the tree stage                               SS               FF
                                                        605 ps           380 ps
 worst port register from the mean                      19.6 ps          19.2 ps
 worst register clock-pin transition                    40.7 ps          29.1 ps
-hold buffers after the stage's repair                  2.3% of cell area
+hold buffers after the stage's repair                  2.3% of cell     (both corners)
+                                                       area
 =====================================================  ===============  ===============
 
 Inside a partition the four macro clock pins are on an early branch taken off

@@ -38,8 +38,8 @@ as built (r20)                                  173                 48.5
 75 or 90 ps, clock wire at 51.4 ohm/um
 ``-distance_between_buffers`` 30 / 20 um        173 / 173           not read
 sink clusters of 30 um and 12 sinks             209                 not read
-``repair_clock_nets`` 40 / 35 / 25 um           82 / 80 / 80        not read / (r25 tree:
-after the tree                                                      114 ps with repairs)
+``repair_clock_nets`` 40 / 35 / 25 um           82 / under 80 /     not read (the r25 tree
+after the tree                                  under 80            with it: 114)
 driver copies per 20 um load group, half way,   109                 48.0
 root repeater (the stage as committed)
 ==============================================  ==================  =========================

@@ -882,13 +882,15 @@ The first drops were measured on the r13 layouts with sign-off's workload
 at the typical corner. The top figures count the partitions at their own
 45.4 mW, which sign-off takes from the partition's run.
 
-===========  ===========  ===========  ========================  ==================
-Level        Power        Limit        Drop on the r13 grid      Drop on this grid
-===========  ===========  ===========  ========================  ==================
-partition    45.4 mW      0.5%         0.63% VDD, 0.61% VSS      not measured
-top          58.7 mW      2.5%         4.23% VDD, 3.77% VSS      1.79% VDD, 1.96%
-             and 4 x 45.4                                        VSS (estimate)
-===========  ===========  ===========  ========================  ==================
+===========  =============  ===========  ========================  =========================
+Level        Power          Limit        Drop on the r13 grid      Drop on this grid
+===========  =============  ===========  ========================  =========================
+partition    45.4 mW        0.5%         0.63% VDD, 0.61% VSS      0.35% VDD, 0.39% VSS
+                                                                   (r21 sign-off, 45.8 mW)
+top          58.7 mW        2.5%         4.23% VDD, 3.77% VSS      1.75% VDD, 1.93% VSS
+             and 4 x 45.4                                          (r24 sign-off, partitions
+                                                                   at 45.8 mW)
+===========  =============  ===========  ========================  =========================
 
 On the r13 grid the top's drop sat where no bump reached: the front end with
 its delay-line macros west of the first bump column, and the normalizer east

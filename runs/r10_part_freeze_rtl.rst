@@ -33,16 +33,16 @@ on the port could not drive the three roots under the 150 ps transition limit.
    macro branch: hold slack at the memory inputs 60.2 ps
    macro branch: 3 delay buffers, hold slack at the memory inputs 31.4 ps
 
-==========================================  ===============  =================
-figure                                      after the tree   after global route
-==========================================  ===============  =================
-setup WNS / TNS at SS                       -39.5 / -16.3 ns -84.7 / -59.0 ns
-hold WNS                                    +9.7             -18.5
-register insertion at SS, mean (ps)         283.8            302.8
-register spread at SS / FF (ps)             46.7 / 30.7      67.0 / 56.3
-macro offset at FF, mean bank register      42 to 44         46 to 63
-global-route overflow                                        0
-==========================================  ===============  =================
+==========================================  =================  ==================
+figure                                      after the tree     after global route
+==========================================  =================  ==================
+setup WNS / TNS at SS                       -39.5 / -16.3 ns   -84.7 / -59.0 ns
+hold WNS                                    +9.7               -18.5
+register insertion at SS, mean (ps)         283.8              302.8
+register spread at SS / FF (ps)             46.7 / 30.7        67.0 / 56.3
+macro offset at FF, mean bank register      42 to 44           46 to 63
+global-route overflow                                          0
+==========================================  =================  ==================
 
 Hold repair added 1,977 buffers, 144.1 um2 or 1.90% of the cell area. The
 setup repair after the tree took 54 minutes for 2,158 failing endpoints and

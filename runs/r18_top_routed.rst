@@ -107,12 +107,12 @@ gives them the same early arrival (no top run has used it yet).
 Flat timing of this top with the four r17 partitions (their sign-off netlists
 and parasitics):
 
-==========  =======================  =======================
-mode        setup WNS, SS / TT / FF  hold WNS, SS / TT / FF
-==========  =======================  =======================
-func        -14.8 / +133.3 / +174.3  +0.1 / -8.7 / -27.6
-shift       +184.2 / +377.4 / +487.5 +5.6 / -6.4 / -27.6
-==========  =======================  =======================
+==========  ========================  =======================
+mode        setup WNS, SS / TT / FF   hold WNS, SS / TT / FF
+==========  ========================  =======================
+func        -14.8 / +133.3 / +174.3   +0.1 / -8.7 / -27.6
+shift       +184.2 / +377.4 / +487.5  +5.6 / -6.4 / -27.6
+==========  ========================  =======================
 
 The setup miss is r17's inside the partition (-14.9 ps at its own sign-off),
 which the rebuilt partition closes (r19). The hold misses are on paths from

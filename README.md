@@ -131,7 +131,10 @@ The items listed in `signoff/pending`, and these, in order:
   those nets by copies of their drivers (`flow/scripts/cts_split.tcl`, from 1985804), which keeps every branch's
   number of stages; on the r21 placement the worst tree input fell from 173 to 109 ps by an estimate matched
   to the extraction, with the registers' insertion spread unchanged. The partition is being built again with
-  it (r25); its layout, sign-off and the top on its views are to come. The partition's B ECO on the old base
+  it (r25); its layout, sign-off and the top on its views are to come. The top's own tree (built by its
+  script) has two pins over 110 ps at SS on the r24 extraction: the east memory column's spine (a BUFx12f to 4
+  buffers over 170 um, 120.5 ps) and the readout gate's branch (104 um, 116.2 ps); they need the same
+  treatment in the top's tree script. The partition's B ECO on the old base
   (r23) left 9 data pins over 110 ps (up to 118.7 ps) and setup at -9.2 ps at SS in the flow. No B sign-off
   has run, and the top's B ECO has not.
 - The flow at this commit differs from the one that built the signed-off pair from the clock tree on (the

@@ -82,4 +82,9 @@ reads its shift-mode setup figure at SS from the reset recovery check
 (``rst_core_n`` into the core reset synchronizer, +267.8 ps), and the flat
 session's shift-mode reports at SS do not list that path (their worst setup
 is the register port's write data across its crossing bound, +712.5 ps),
-though the func-mode flat session lists it at +267.8 ps; this was not traced.
+though the func-mode flat session lists it at +267.8 ps. In the flat shift
+session the timer finds the synchronizer's first stage with D constant at 0
+and RESETN at 1 (``test_mode`` held at 1) and disables the cell's arcs whose
+conditions name them, the recovery check at SETN among them
+(``report_disabled_edges``: ``CLK SETN constant D=0 RESETN=1``). Why
+sign-off's shift session keeps the check was not traced.

@@ -141,8 +141,11 @@ The items listed in `signoff/pending`, and these, in order:
   tree splitting above), so a clean run builds the r25 partition, not r21, and the top on its views. A
   rebuild of the partition from synthesis at the current constraints reproduced r20's placement exactly
   (every instance at the same place), so the stages before the tree repeat.
-- Flat timing in shift mode at SS does not list the reset recovery path that the top's sign-off reads at
-  +267.8 ps (the func-mode flat session lists it); not traced.
+- Flat timing in shift mode at SS does not time the reset recovery path that the top's sign-off reads at
+  +267.8 ps (the func-mode flat session lists it): with `test_mode` held at 1 the flat session's timer finds
+  the core reset synchronizer's first stage with D constant at 0 and RESETN at 1, and disables the cell's
+  arcs that carry conditions on them, the recovery check at SETN among them (`report_disabled_edges`). Why
+  sign-off's shift session keeps the check is not traced; the path's slack is sign-off's.
 - The ECO's detailed route on a routed block read back from its database: the router marked the clock root
   nets' double spacing to rails across the whole top and could not clear it; with that rule taken off them
   for the ECO's route, the top's 19 new nets routed to 0 markers in 4 passes, and the partition's 81 (B

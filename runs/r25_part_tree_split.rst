@@ -82,6 +82,19 @@ worst tree input, 51.4 ohm/um estimate         173 ps           109 ps (memory
                                                                 ps elsewhere)
 =============================================  ===============  ===============
 
-Global route, detailed route, the ECO and sign-off of r25 are to come; the
+Global route (6,549 s, 12 threads; r20 took 5,487 s), on global-route
+parasitics:
+
+=============================================  ===============  ===============
+figure after global route                      r20              r25
+=============================================  ===============  ===============
+setup WNS / TNS at SS                          -6.6 / -17.8 ps  -0.9 / -1.5 ps
+hold WNS at FF                                 +19.7 ps         +18.8 ps
+registers' spread at SS / FF                   69.3 / 57.3 ps   66.4 / 51.2 ps
+overflow                                       0                0
+wire length                                    550,003 um       548,426 um
+=============================================  ===============  ===============
+
+Detailed route, the ECO, the views and sign-off of r25 are to come; the
 tree's pins are judged on the routed extraction, and the top is then built
 on its views.

@@ -27,7 +27,9 @@ Trees tried on the r20 placement (probes, not layout runs)
 
 Each probe built the tree on the r20 placed database as the clock tree
 stage does, up to the port buffer, and read every tree input's transition at
-SS on the estimate above, and the registers' insertion delay spread.
+SS on the estimate above, and the registers' insertion delay spread. The
+probe scripts were one-off sessions and are not kept in the repository; the
+committed stage gives the last row again (see the r25 tree below).
 
 ==============================================  ==================  =========================
 tree                                            worst tree input    register spread at SS

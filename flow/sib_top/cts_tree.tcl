@@ -348,15 +348,50 @@ if {[dict size $sink_leaf] != $sink_count} {
     error "clock tree: [dict size $sink_leaf] of $sink_count registers reached a leaf"
 }
 
-# Memories, one buffer beside each clock pin
+# Memories: a branch root amid each tap's memory clock pins, a buffer amid each group of them, one beside each pin
+# The root stands halfway between the tap's first and last pin, fed from the early trunk by repeaters every
+# clock_trunk_spacing. Pins within memory_group_span of the group's first one share a group buffer, so that no wire
+# of the branch runs much beyond that span (one net over a column's four memories, 170 um, read 120.5 ps at SS, r24).
+proc repeated_wire {name net axis fixed from to} {
+    set spacing [dbu $::clock_trunk_spacing]
+    set direction [expr {$to < $from ? -1 : 1}]
+    set index 0
+    while {abs($to - $from) > $spacing} {
+        set from [expr {$from + $direction * $spacing}]
+        set location [expr {$axis eq "x" ? [list $from $fixed] : [list $fixed $from]}]
+        set net [clock_buffer ${name}_$index $::clock_trunk_buffer {*}$location $net]
+        incr index
+    }
+    return $net
+}
 set memory_roots {}
 dict for {tap pins} $memory_pins {
     set name clock_memory_[lindex $tap_names $tap]
     set x [lindex $tap_xs $tap]
-    set branch_net [clock_buffer $name [lindex $clock_buffers 0] $x [dict get $band_ys body] [dict get $early_nodes $x]]
-    foreach pin $pins index [lsearch -all $pins *] {
-        set pin_box [$pin getBBox]
-        $pin connect [clock_buffer ${name}_$index [lindex $clock_buffers 0] [$pin_box xMin] [$pin_box yMin] $branch_net]
+    set pins [lsort -integer -index 0 [lmap pin $pins {list [[$pin getBBox] yMin] $pin}]]
+    set middle [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
+    set feed_net [repeated_wire ${name}_feed [dict get $early_nodes $x] y $x $early_y $middle]
+    set branch_net [clock_buffer $name [lindex $clock_buffers 0] $x $middle $feed_net]
+    set groups {}
+    foreach entry $pins {
+        if {![llength $groups] || [lindex $entry 0] - [lindex $groups end 0 0] > [dbu $memory_group_span]} {
+            lappend groups {}
+        }
+        lset groups end [concat [lindex $groups end] [list $entry]]
+    }
+    set index 0
+    foreach group $groups group_index [lsearch -all $groups *] {
+        set group_net $branch_net
+        if {[llength $groups] > 1} {
+            set group_net [clock_buffer ${name}_group_$group_index [lindex $clock_buffers 0] $x \
+                [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}] $branch_net]
+        }
+        foreach entry $group {
+            set pin [lindex $entry 1]
+            set pin_box [$pin getBBox]
+            $pin connect [clock_buffer ${name}_$index [lindex $clock_buffers 0] [$pin_box xMin] [$pin_box yMin] $group_net]
+            incr index
+        }
     }
     dict set memory_roots $name [$block findInst ${name}_buffer]
     dict set delay_inputs $name [[dict get $memory_roots $name] findITerm A]
@@ -492,14 +527,22 @@ dict for {name scenes} $branches {
 # register-launched paths into the memories at SS.
 proc memory_hold_slack {root} {
     set memories {}
-    foreach buffer_input [[[$root findITerm Y] getNet] getITerms] {
-        if {[$buffer_input getIoType] eq "INPUT"} {
-            foreach iterm [[[[$buffer_input getInst] findITerm Y] getNet] getITerms] {
-                if {[$iterm getIoType] eq "INPUT"} {
+    set buffers [list $root]
+    while {[llength $buffers]} {
+        set below {}
+        foreach buffer $buffers {
+            foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                if {[[[$iterm getInst] getMaster] isBlock]} {
                     lappend memories [$iterm getInst]
+                } else {
+                    lappend below [$iterm getInst]
                 }
             }
         }
+        set buffers $below
     }
     set worst {}
     set masters [lsort -unique [lmap memory $memories {[$memory getMaster] getName}]]

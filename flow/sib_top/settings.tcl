@@ -61,7 +61,11 @@ set data_slew_margin 33
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_trunk_buffer BUFx12f_ASAP7_75t_L
-set clock_trunk_spacing 100
+# Trunk repeaters stand at most clock_trunk_spacing (um) apart: 100 um of clock wire read up to 116 ps at SS on the
+# r24 extraction, over the B stepping's 110 ps.
+set clock_trunk_spacing 70
+# Memory clock pins of one column within memory_group_span (um) share a buffer of the memory branch.
+set memory_group_span 60
 set clock_partition_master sib_part
 # The memories get early branches of their own from cts_tree.tcl, so cts.tcl leaves their clock pins alone.
 set memory_clock_pins {}

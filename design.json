@@ -15,7 +15,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=map", "+test=delay", "+test=dwell", "+test=saturate", "+test=regs",
-                 "+test=readout", "+test=reset_core", "+test=reset_cfg", "+test=reset_both"]
+                 "+test=readout", "+test=queue", "+test=reset_core", "+test=reset_cfg", "+test=reset_both"]
   },
   "spec": "doc/plan.rst",
   "model": "model/sib_model.py",

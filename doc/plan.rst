@@ -1038,9 +1038,8 @@ testbench is written from the interface document. Its runs are
 ``test=workload`` (the sustained trajectory with readouts, which gives the
 throughput figures and the activity for power), ``test=map``,
 ``test=delay``, ``test=dwell``, ``test=saturate``, ``test=regs``,
-``test=readout``, ``test=reset_core``, ``test=reset_cfg`` and
-``test=reset_both``. All ten pass on the RTL. The workload run prints these
-figures.
+``test=readout``, ``test=queue``, ``test=reset_core``, ``test=reset_cfg`` and
+``test=reset_both``. The workload run prints these figures on the RTL.
 
 ==========================  ========  =====
 Figure                      RTL       Limit
@@ -1052,14 +1051,43 @@ readout_latency_cycles      12        14
 readout_gap_cycles          0         0
 ==========================  ========  =====
 
-The mutant check on the top catches 28 of 30 mutants (26 required) and 19 of
-20 in control logic (14 required). The three survivors are a partial-product
-bit of the normalizer's multiplier, the youngest-entry select of a bank queue
-and the count clock-gate enable of a queue entry. Each still needs a test.
+``test=queue`` drives four new words into one bank at once and then merges
+every lane into pixels of the entries still waiting, for 20 rounds in each of
+the 16 banks, so that each slot's merge meets every queue position. It then
+sends dwells of 18 samples near full scale, clamped to 65535 each, three or
+four to a slot, which gives slot sums above 2^17. The tile is read out and
+compared with the bench's own model of the front end, and the six counters
+with theirs.
+
+The partition's bench of its own (``sib_part_tb``) drives the slot bus and the
+read requests directly and counts toward the mutant check, but a release
+counts only the system testbench. With the system testbench alone the
+partition's draw is caught 25 of 30 over all modules (26 required) and 20 of
+20 in control logic (a sign-off mutant run of the partition without the
+partition bench, once ``test=queue`` was added; 23 of 30 before). These five
+are not reached from the top's ports:
+
+* bit 2 of a queue entry's count on the slot 3 pixel 0 path. A count of four
+  comes only from four lanes on one pixel, and then the crossbar leaves every
+  slot with the same pixel field, so that path never carries it.
+* the youngest-entry select (``below_moved[2]``) and the tail update of a bank
+  queue. Both matter only when two waiting entries hold the same word, which
+  needs a pixel count of about 252 in one entry. At the top a bank takes an
+  entry at least every second cycle, so an entry waits about 30 cycles and
+  collects about 120 at most.
+* the lost reset of a bank pipeline's ``saturated`` flag. The flag is loaded
+  again every cycle, and the top's shortest reset (32 ns) holds the counter
+  that reads it in reset for many cycles after.
+* bit 4 of the first three slots' partial drop count, which is at most 12.
+
+The partition bench reaches the first three, since it drives the slot fields
+directly, holds read requests on one bank every other cycle and applies a
+one-cycle reset, none of which the top does. The fourth survives both
+benches. The sign-off
+runs of both levels give the mutant figures with both benches, and the runs
+of the testbench on the synthesized and final netlists (see the run records).
 
 The Murphi models are described under Register port and bridge. Short scripts
 of the project check utilization, channel width, SLVT share and hold-buffer
-area on the layout, and run the scan shift and the four-state reset
-simulations. Nothing beyond detailed placement has been run yet: clock tree,
-routing, extraction, power, IR drop, DRC and LVS are still to come, and so
-are the runs of the testbench on the netlists.
+area on the layout, and run the scan shift, the four-state reset simulation
+and flat timing across the hierarchy.

@@ -1209,7 +1209,8 @@ module sib_tb;
         return 0;
       for (int lane = 0; lane < 4; lane++)
         if (plan_pixel[4 * step + lane] >= 0)
-          drive_lane(lane, 1'b1, pattern_first, pattern_second, position_of(plan_pixel[4 * step + lane]));
+          drive_lane(lane, 1'b1, sample_of(pattern_samples, pattern_first), sample_of(pattern_samples, pattern_second),
+                     position_of(plan_pixel[4 * step + lane]));
       return 1;
     end
 
@@ -2738,6 +2739,86 @@ module sib_tb;
     step_done("normalizer rounding points");
   endtask
 
+  // Queue run
+
+  // Word k of a round's four in one bank, pixel j counted from the round's own
+  function automatic int round_pixel(int partition, int bank, int round, int word, int j);
+    return pixel_at(partition, bank, 4 * round + word, (round + j) % 4);
+  endfunction
+
+  // Four new words in one bank, then every lane merges into pixels that
+  // already hold a sum in the entries still waiting.  The first word issues at
+  // once and each later one two cycles after the one before, so the second
+  // takes merges for one cycle, the third for three and the fourth for five.
+  // A round opens four entries, prime to the queue depth of five, so twenty
+  // rounds of one bank bring each merging slot to every queue position and
+  // pixel.
+  function automatic void burst_round(int partition, int bank, int round);
+    int first [4];
+    int second [4];
+    int third [4];
+    int fourth [4];
+    for (int j = 0; j < 4; j++) begin
+      first[j] = round_pixel(partition, bank, round, 0, j);
+      second[j] = round_pixel(partition, bank, round, 1, j);
+      third[j] = round_pixel(partition, bank, round, 2, j);
+      fourth[j] = round_pixel(partition, bank, round, 3, j);
+    end
+    plan_step(first[0], second[1], third[2], fourth[3]);
+    plan_step(second[1], third[2], fourth[3], fourth[0]);
+    plan_step(third[2], fourth[3], fourth[0], third[3]);
+    plan_step(fourth[3], fourth[0], fourth[1], third[3]);
+    plan_step(fourth[0], fourth[0], fourth[0], fourth[0]);
+    plan_step(-1, -1, fourth[1], fourth[3]);
+  endfunction
+
+  // Dwells of 18 samples near full scale, each clamped to 65535, merged three
+  // or four to a slot, so that every slot sum is above 2^17.  Four of them
+  // give the largest sum that the crossbar can send.
+  function automatic void large_slots(int partition, int bank);
+    int group [3];
+    int single [3];
+    for (int kind = 0; kind < 3; kind++) begin
+      group[kind] = pixel_at(partition, bank, 128 + kind, (kind + partition + bank) % 4);
+      single[kind] = pixel_at(partition, bank, 128 + kind, (kind + partition + bank + 1) % 4);
+    end
+    for (int step = 0; step < 9; step++)
+      plan_step(single[0], group[0], group[0], group[0]);
+    for (int step = 0; step < 9; step++)
+      plan_step(group[1], group[1], group[1], group[1]);
+    for (int step = 0; step < 9; step++)
+      plan_step(group[2], group[2], group[2], single[2]);
+  endfunction
+
+  task automatic test_queue();
+    power_up();
+    table_mean(1, 8);
+
+    // Merges into waiting entries
+    plan_pixel.delete();
+    for (int round = 0; round < 20; round++)
+      for (int partition = 0; partition < 4; partition++)
+        for (int bank = 0; bank < 4; bank++)
+          burst_round(partition, bank, round);
+
+    // Near full scale, bits 10 to 12 of every sum that an entry holds are set
+    samples(SAMPLES_HIGH);
+    lanes_run(LANES_PLAN, 0);
+
+    // Largest slot sums
+    write_setting(DWELL_ADDRESS, 32'd18);
+    plan_pixel.delete();
+    for (int partition = 0; partition < 4; partition++)
+      for (int bank = 0; bank < 4; bank++)
+        large_slots(partition, bank);
+    lanes_run(LANES_PLAN, 0);
+    samples(SAMPLES_RANDOM);
+
+    readout_check("merges into waiting entries and the largest slot sums");
+    check_counters("merges into waiting entries and the largest slot sums");
+    step_done("merges into waiting entries and the largest slot sums");
+  endtask
+
   // Readout run
 
   function automatic void list_pixels(int pixel_0, int pixel_1, int pixel_2, int pixel_3);
@@ -3308,6 +3389,7 @@ module sib_tb;
       "saturate": test_saturate();
       "regs": test_regs();
       "readout": test_readout();
+      "queue": test_queue();
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();

@@ -12,11 +12,26 @@ proc flat_timing {project_root} {
     set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
 
     # Libraries of the corner
+    # The kit's clock gates have a falling-only arc from CLK to GCLK with the condition ENA + !ENA * SE. With
+    # test_mode at 1 the condition is true, and the timer then disables the gate's unconditional arc, which carries
+    # the rising edge. In shift mode every gated register lost its clock, so the condition is removed before reading.
     set corner_tag [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {LVT RVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
             set files [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]]
-            read_liberty [lindex $files 0]
+            if {$group ne "SEQ"} {
+                read_liberty [lindex $files 0]
+                continue
+            }
+            set channel [open [lindex $files 0]]
+            set text [read $channel]
+            close $channel
+            regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+            set channel [file tempfile mended flat_timing.lib]
+            puts -nonewline $channel $text
+            close $channel
+            read_liberty $mended
+            file delete $mended
         }
     }
     foreach macro {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32} {
@@ -50,6 +65,19 @@ proc flat_timing {project_root} {
     read_sdc $sdc
     set_cmd_units -time ps -capacitance fF -resistance kohm
     set_propagated_clock [all_clocks]
+
+    # Endpoints left untimed
+    # An endpoint with no clock or no constraint is not timed at all, so any of them fails the check.
+    sta::redirect_string_begin
+    check_setup -verbose -no_clock -unconstrained_endpoints
+    set untimed_text [sta::redirect_string_end]
+    set untimed 0
+    foreach {-> count} [regexp -all -inline {There (?:is|are) (\d+) (?:unclocked|unconstrained)} $untimed_text] {
+        incr untimed $count
+    }
+    if {$untimed} {
+        error "flat_timing: $mode $corner leaves $untimed endpoints or register pins untimed"
+    }
 
     # Slack
     set setup [worst_slack -max]

@@ -77,14 +77,24 @@ the worst hold the top's own (+4.2 ps); the partition's internal hold reads
 ``scan_out[17]``, hold -26.0 ps into the partitions' input registers) are
 gone: ``scan_out[17]`` now meets its 100 ps functional output budget with
 101.4 ps to spare at sign-off, and the slot channel paths into the
-partitions meet hold. One difference stays unexplained: the top's sign-off
-reads its shift-mode setup figure at SS from the reset recovery check
-(``rst_core_n`` into the core reset synchronizer, +267.8 ps), and the flat
-session's shift-mode reports at SS do not list that path (their worst setup
-is the register port's write data across its crossing bound, +712.5 ps),
-though the func-mode flat session lists it at +267.8 ps. In the flat shift
-session the timer finds the synchronizer's first stage with D constant at 0
-and RESETN at 1 (``test_mode`` held at 1) and disables the cell's arcs whose
-conditions name them, the recovery check at SETN among them
-(``report_disabled_edges``: ``CLK SETN constant D=0 RESETN=1``). Why
-sign-off's shift session keeps the check was not traced.
+partitions meet hold. The shift row above came from a flat session that
+left 47,736 endpoints untimed at SS (20,962 at TT), found later: the kit's
+clock gates have a falling-only arc from CLK to GCLK whose condition
+(``ENA + !ENA * SE``) is true with ``test_mode`` at 1, and the timer then
+disables the gate's unconditional arc, which carries the rising edge. Every
+gated register lost its clock in shift mode, and so did the reference pins of
+the port budgets behind the gates, the reset recovery check at the core reset
+synchronizer among them (+267.8 ps at the top's sign-off, which removes the
+condition before timing). The flat script now removes it too and fails on any
+untimed endpoint (998ba46, seen to fail with the stock libraries: 47,736
+endpoints). Run again on the same files, one session per mode and corner:
+
+========  ========================  ======================
+mode      setup WNS, SS / TT / FF   hold WNS, SS / TT / FF
+========  ========================  ======================
+func      +2.9 / +163.3 / +212.1    +19.1 / +14.6 / +4.2
+shift     +267.8 / +441.8 / +537.9  +19.1 / +14.6 / +4.2
+========  ========================  ======================
+
+No endpoint is left untimed in either mode, and shift's worst setup at SS is
+now the reset recovery check, as at sign-off.

@@ -54,7 +54,7 @@ typical view only, so every figure through them is an estimate.
 | Core clock, sib_top | 0.952 ns, no negative slack | +6.4 ps at SS, +163.3 ps at TT, +212.1 ps at FF (sign-off on the r21 partition's corrected views, SIGNOFF PASS) | r24, 191ed8e | met |
 | Hold at SS and FF | no negative slack, 5 ps uncertainty | sib_part +6.5 ps at FF, +14.6 ps at TT, +24.1 ps at SS in both modes (sign-off after the ECO); sib_top +4.2 ps at FF, +16.4 ps at TT, +19.1 ps at SS in both modes (sign-off) | r21; r24 | met |
 | Shift mode | 10 ns | sib_top setup +267.8 ps at SS (reset recovery), hold +4.2 ps at FF (sign-off, r24); the partition's met at sign-off (r21) | r24; r21 | met |
-| Flat timing | no negative slack | r24 top with r21 partitions, the top's sign-off constraints: func setup +2.9 / +163.3 / +212.1 ps and hold +19.1 / +14.6 / +4.2 ps at SS / TT / FF; shift setup +712.5 / +441.8 / +537.9 ps and hold +19.1 / +16.4 / +4.7 ps (r22, on views without the extracted wires, missed by 113.9 ps) | r24, own check | met |
+| Flat timing | no negative slack, every endpoint timed | r24 top with r21 partitions, the top's sign-off constraints: func setup +2.9 / +163.3 / +212.1 ps and hold +19.1 / +14.6 / +4.2 ps at SS / TT / FF; shift setup +267.8 / +441.8 / +537.9 ps and hold +19.1 / +14.6 / +4.2 ps, no untimed endpoint (flat timing at 998ba46; before it, the kit's clock gates left 47,736 shift endpoints untimed at SS) | r24, own check | met |
 | Flow against sign-off | within about 10 ps | equal to 0.1 ps on the r12 layout once the extraction is read into both scenes | r14 | met |
 | Macro hold at FF, partition | hold met with no buffer (R13) | 26.8 ps with no buffer at the tree, per-column branch (placement wires) | tree at 12957b8 | met at the tree |
 | Max data transition | 150 ps (about 100 ps in the base; 110 ps in the B stepping) | both levels within 150 ps at sign-off (r21, r24); the partition's routed base has 215 data pins on 40 nets at 110-129 ps, 9 of them still over 110 ps after the B ECO's repeaters (r23) | r21; r24; r23 | met in A; open in B |
@@ -88,7 +88,7 @@ sizes.
 ```
 rtl/        SystemVerilog: part/ (sib_part), top/ (sib_top), common/ (wrappers of macros, gates, synchronizers)
 models/     behavioural models of the three SRAM macros, with the ports of their LEF
-tb/         self-checking top-level testbench (ten runs), the partition bench (nine runs), the four-state reset bench
+tb/         self-checking top-level testbench (eleven runs), the partition bench (nine runs), the four-state reset bench
 model/      Python reference model and workload generator; murphi/ holds the protocol models
 tests/      cases/ holds the inputs the project writes, with their generator
 flow/       constraints by mode (sdc/), ORFS synthesis settings and our Tcl stages per level
@@ -141,11 +141,6 @@ The items listed in `signoff/pending`, and these, in order:
   tree splitting above), so a clean run builds the r25 partition, not r21, and the top on its views. A
   rebuild of the partition from synthesis at the current constraints reproduced r20's placement exactly
   (every instance at the same place), so the stages before the tree repeat.
-- Flat timing in shift mode at SS does not time the reset recovery path that the top's sign-off reads at
-  +267.8 ps (the func-mode flat session lists it): with `test_mode` held at 1 the flat session's timer finds
-  the core reset synchronizer's first stage with D constant at 0 and RESETN at 1, and disables the cell's
-  arcs that carry conditions on them, the recovery check at SETN among them (`report_disabled_edges`). Why
-  sign-off's shift session keeps the check is not traced; the path's slack is sign-off's.
 - The ECO's detailed route on a routed block read back from its database: the router marked the clock root
   nets' double spacing to rails across the whole top and could not clear it; with that rule taken off them
   for the ECO's route, the top's 19 new nets routed to 0 markers in 4 passes, and the partition's 81 (B
@@ -154,4 +149,6 @@ The items listed in `signoff/pending`, and these, in order:
 - The partition's global-route stage takes 91 minutes with hold repaired to 20 ps (r20), and its detailed
   route 112 minutes on 12 threads.
 - `make signoff` has its steps, but has not been run end to end from a clean checkout.
-- At a release sign-off counts only the system testbench for the partition's mutants, 76.7% today.
+- At a release sign-off counts only the system testbench for the partition's mutants: 25 of 30 with the
+  `test=queue` run (26 needed; 23 before it). The five it misses are not reached from the top's ports (the
+  plan's Verification section gives each), and the partition bench catches three of them.

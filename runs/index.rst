@@ -304,13 +304,13 @@ count. Area is standard-cell area at the stage reached.
    * - r25
      - c24ad46 RTL, flow at 1985804 (tree split by driver copies)
      - sib_part
-     - global route
-     - -0.9
-     - -0.0015
-     - +18.8 (FF)
+     - sign-off, after the ECO (SIGNOFF PASS)
+     - +2.2
      - 0
-     - not run
-     - see record
+     - +8.5 (FF)
+     - 0
+     - 0 (rule deck)
+     - 7,936
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).

@@ -97,6 +97,44 @@ overflow                                       0                0
 wire length                                    550,003 um       548,426 um
 =============================================  ===============  ===============
 
-Detailed route, the ECO, the views and sign-off of r25 are to come; the
-tree's pins are judged on the routed extraction, and the top is then built
-on its views.
+Detailed route, ECO and sign-off
+--------------------------------
+
+Detailed routing took 6,314 s on 12 threads (27,382 markers after the first
+pass, 0 after the last; r20 took 6,741 s). The routed extraction read -13.1 ps
+(TNS -177.7 ps) at SS in the ECO stage, against r20's -2.0 ps, and the ECO's
+81 threshold-voltage swaps (no cell added or moved) took it to +2.2 ps. The
+views were written from the final layout, one session a corner.
+
+``signoff run signoff/sib_part.toml -D part_views=build/flow/sib_part_r25``
+(lock compared, ``--record``, at 998ba46) ends with SIGNOFF PASS, 28 checks
+(``runs/r25/sib_part_signoff.txt``). The own checks pass
+(``runs/r25/sib_part_own_checks.txt``).
+
+=============================================  ===============  ===============
+figure at sign-off                             r21              r25
+=============================================  ===============  ===============
+setup, func, SS / TT / FF                      +2.9 / +137.2 /  +2.2 / +196.2 /
+                                               +211.4 ps        +249.8 ps
+setup, shift, SS / TT / FF                     +1,532 / +2,330  +1,505 / +2,319
+                                               / +2,775 ps      / +2,771 ps
+hold, func, SS / TT / FF                       +24.1 / +14.6 /  +30.0 / +21.1 /
+                                               +6.5 ps          +8.5 ps
+hold, shift, SS / TT / FF                      +24.1 / +14.6 /  +30.0 / +20.6 /
+                                               +6.5 ps          +8.5 ps
+clock-pin slew at TT (sign-off)                52.7 ps          50.6 ps
+worst pin slew at SS (sign-off)                143.9 ps (tree)  123.7 ps (data)
+tree input slew, extracted, SS (own check)     143.9 ps         63.0 ps
+IR drop, VDD / VSS                             0.35 / 0.39%     0.35 / 0.31%
+power on the workload (TT)                     45.8 mW          45.9 mW
+hold buffers (own check)                       6,094 (5.58%)    5,703 (5.24%)
+SLVT share (own check)                         5.79%            4.39%
+utilization, final layout                      64.4%            64.2%
+=============================================  ===============  ===============
+
+Every tree input now reads at most 63.0 ps at SS on the extraction, in both
+modes and at every corner, under the B stepping's 110 ps, where r21 read 10
+pins at 110 to 144 ps. The clock-tree splitting therefore cleared the B
+stepping's clock-pin transitions without an extra stage. The data pins over
+110 ps (worst 123.7 ps at SS) remain for the B ECO's repeaters, as planned.
+r25 replaces r21 as the A stepping's partition.

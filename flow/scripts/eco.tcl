@@ -181,16 +181,24 @@ foreach port [slew_violating_outputs] {
 # judges by the estimate, changes nothing. Each gets one repeater, half way from its driver to the centroid of
 # its loads that lie beyond half of the farthest load's distance, and the repeater drives those loads. The
 # extraction after routing judges the result.
-proc slew_violating_data_nets {} {
+# Nets within eco_slew_margin (ps) of the limit are taken too, since routing the new cells moves the wires around
+# them: after routing, the first B stepping ECO on r25 left a net of 20 loads at up to 110.5 ps that had been
+# within the limit before it.
+set eco_slew_margin 2.0
+proc slew_violating_data_nets {margin} {
     set clock_nets {}
     foreach net [sta::find_all_clk_nets] {
         dict set clock_nets [$net getName] 1
     }
     sta::redirect_string_begin
-    report_check_types -max_slew -violators -verbose -max_count 1000000
+    report_check_types -max_slew -verbose -max_count 20000
     set report [sta::redirect_string_end]
     set nets {}
-    foreach {-> pin} [regexp -all -inline {\nPin (\S+) [\^v]} $report] {
+    set pattern {\nPin (\S+) [\^v]\s*\nmax slew\s+[-0-9.]+\s*\nslew\s+[-0-9.]+\s*\n-+\s*\nSlack\s+([-0-9.]+)}
+    foreach {-> pin slack} [regexp -all -inline $pattern $report] {
+        if {$slack >= $margin} {
+            continue
+        }
         set pins [get_pins -quiet $pin]
         if {![llength $pins] || [get_property $pins direction] ne "input"} {
             continue
@@ -203,7 +211,7 @@ proc slew_violating_data_nets {} {
     return [dict keys $nets]
 }
 set data_repeaters 0
-foreach name [slew_violating_data_nets] {
+foreach name [slew_violating_data_nets $eco_slew_margin] {
     set net [$block findNet $name]
     set driver_xy {}
     set loads {}
@@ -243,7 +251,13 @@ foreach name [slew_violating_data_nets] {
     set x [expr {($x0 + $sum_x / [llength $far_pins]) / 2.0 / $units}]
     set y [expr {($y0 + $sum_y / [llength $far_pins]) / 2.0 / $units}]
     set buffer_name [string map {[ _ ] "" . _} $name]_slew_repeater
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $far_pins] -location [list $x $y] \
+    # The loads go by object: a list of names with escaped brackets (bus registers) matched no pin, and two nets of
+    # the first B stepping ECO on r25 got no repeater.
+    set load_pins [lmap pin $far_pins {sta::find_pin $pin}]
+    if {"" in $load_pins || "NULL" in $load_pins} {
+        error "eco: a load of the data net $name is not found by name"
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $load_pins -location [list $x $y] \
         -buffer_name $buffer_name -net_name ${buffer_name}_out
     incr data_repeaters
     puts [format "eco: data net %s, %d of %d loads behind a repeater at (%.1f, %.1f) um" $name \

@@ -194,7 +194,7 @@ proc slew_violating_data_nets {margin} {
     report_check_types -max_slew -verbose -max_count 20000
     set report [sta::redirect_string_end]
     set nets {}
-    set pattern {\nPin (\S+) [\^v]\s*\nmax slew\s+[-0-9.]+\s*\nslew\s+[-0-9.]+\s*\n-+\s*\nSlack\s+([-0-9.]+)}
+    set pattern {\nPin (\S+) [\^v][^\n]*\nmax slew\s+[-0-9.]+\s*\nslew\s+[-0-9.]+\s*\n-+\s*\nSlack\s+([-0-9.]+)}
     foreach {-> pin slack} [regexp -all -inline $pattern $report] {
         if {$slack >= $margin} {
             continue

@@ -203,9 +203,10 @@ proc slew_violating_data_nets {margin} {
         if {![llength $pins] || [get_property $pins direction] ne "input"} {
             continue
         }
-        set net [get_nets -quiet -of_objects $pins]
-        if {[llength $net] && ![dict exists $clock_nets [get_name $net]]} {
-            dict set nets [get_name $net] 1
+        # The database's own name, since a timer name with brackets (a bus net) is not found in the database.
+        set net [[sta::sta_to_db_pin $pins] getNet]
+        if {$net ne "NULL" && ![dict exists $clock_nets [$net getName]]} {
+            dict set nets [$net getName] 1
         }
     }
     return [dict keys $nets]
@@ -250,7 +251,7 @@ foreach name [slew_violating_data_nets $eco_slew_margin] {
     set units [$block getDbUnitsPerMicron]
     set x [expr {($x0 + $sum_x / [llength $far_pins]) / 2.0 / $units}]
     set y [expr {($y0 + $sum_y / [llength $far_pins]) / 2.0 / $units}]
-    set buffer_name [string map {[ _ ] "" . _} $name]_slew_repeater
+    set buffer_name [string map {\\ "" [ _ ] "" . _} $name]_slew_repeater
     # The loads go by object: a list of names with escaped brackets (bus registers) matched no pin, and two nets of
     # the first B stepping ECO on r25 got no repeater.
     set load_pins [lmap pin $far_pins {sta::find_pin $pin}]

@@ -108,16 +108,25 @@ proc serpentine {flops lane along descending} {
     return $order
 }
 
-# A synchronizer's first stage never ends a chain: it is moved one place up.
+# A synchronizer's first stage never ends a chain: the last flop that matches no exclusion is moved to the end.
+# Swapping only the last two left the top's register-port chain on a first stage where two of them came last (r26).
 proc keep_chain_end {order} {
-    set last [lindex $order end]
-    foreach pattern $::scan_chain_end_exclude {
-        if {[string match $pattern [$last getName]] && [llength $order] > 1} {
-            set order [lreplace $order end-1 end $last [lindex $order end-1]]
-            break
+    if {![llength $order]} {
+        return $order
+    }
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set flop [lindex $order $index]
+        set excluded 0
+        foreach pattern $::scan_chain_end_exclude {
+            if {[string match $pattern [$flop getName]]} {
+                set excluded 1
+            }
+        }
+        if {!$excluded} {
+            return [concat [lreplace $order $index $index] [list $flop]]
         }
     }
-    return $order
+    error "scan: every flop of a chain is excluded from its end"
 }
 
 proc port_net {block name} {

@@ -311,6 +311,16 @@ count. Area is standard-cell area at the stage reached.
      - 0
      - 0 (rule deck)
      - 7,936
+   * - r26
+     - c24ad46 RTL, top built at ee2d65f (tree repeaters 70 um apart) on the r25 partition's views
+     - sib_top
+     - sign-off, after the ECO (SIGNOFF FAIL: crossings, a scan chain ended on a synchronizer's first stage)
+     - +18.1
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (rule deck)
+     - 5,972
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).

@@ -321,6 +321,16 @@ count. Area is standard-cell area at the stage reached.
      - 0
      - 0 (rule deck)
      - 5,972
+   * - r28
+     - B stepping ECO (a3c5716) on the r25 partition's routed database
+     - sib_part
+     - sign-off of the B stepping (SIGNOFF PASS)
+     - +1.8
+     - 0
+     - +4.2 (FF, 10 ps uncertainty)
+     - 0
+     - 0 (rule deck)
+     - 7,945
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).

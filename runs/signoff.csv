@@ -16,6 +16,24 @@ sib_part,setup_slack_ns,0.002197
 sib_part,synth_cells,46368
 sib_part,timed_endpoints,28391
 sib_part,wire_length_um,439204
+sib_part_eco,bench_dropped_dwells,0
+sib_part_eco,bench_dwells_per_cycle,4
+sib_part_eco,bench_readout_gap_cycles,0
+sib_part_eco,bench_readout_latency_cycles,12
+sib_part_eco,bench_trajectory_dwells,160000
+sib_part_eco,cell_area_um2,7944.54
+sib_part_eco,core_area_um2,19170
+sib_part_eco,die_area_um2,19935.2
+sib_part_eco,excepted_endpoints,0
+sib_part_eco,exceptions,4
+sib_part_eco,hold_slack_ns,0.004182
+sib_part_eco,moved_cells_pct,0
+sib_part_eco,period_ns,0.952
+sib_part_eco,power_mw,45.9463
+sib_part_eco,setup_slack_ns,0.001769
+sib_part_eco,synth_cells,46368
+sib_part_eco,timed_endpoints,28391
+sib_part_eco,wire_length_um,439511
 sib_top,bench_dropped_dwells,0
 sib_top,bench_dwells_per_cycle,4
 sib_top,bench_readout_gap_cycles,0

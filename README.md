@@ -10,24 +10,30 @@ the tile east, four normalized 16-bit pixels a cycle. It is built in ASAP7 for 1
 
 *Top level routed, ECO'd and filled on the freeze outline (run r24, `flow/scripts/picture.tcl` on the final
 database): front end and delay-line macros west, the four partitions in one row, the normalizer and its
-reciprocal tables east. The routed partition is in `runs/sib_part_routed.png` (r20, its routed database before
-the ECO, whose threshold-voltage swaps in r21 moved nothing).*
+reciprocal tables east. The routed partition is in `runs/sib_part_routed.png` (r25, its final database).*
 
-**Status: both levels are signed off in the A stepping, and flat timing is met; the B stepping is not.**
-Both levels are routed on the outline of the freeze (partition 94.176 x 211.680 um, top 482.112 x 235.680 um,
-2.05 to 1). The partition, rebuilt on a corrected power grid with hold repaired to 20 ps before routing (r20)
-and put through the post-route ECO (52 threshold-voltage swaps, no new cell), ends `signoff run` with SIGNOFF
-PASS (r21, 28 checks, lock compared, figures recorded in `runs/signoff.csv`): setup +2.9 ps at SS, hold +6.5 ps
-at FF, IR drop 0.35% VDD and 0.39% VSS, 45.8 mW on the workload. The top, built from synthesis on the
-partition's views as the views stage now writes them (with the final extraction read into the timer), ends
-`signoff run` with SIGNOFF PASS (r24, 29 checks, lock compared, figures recorded): setup +6.4 ps at SS, hold
-+4.2 ps at FF, IR drop 1.75% VDD and 1.93% VSS, 238 mW. Flat timing of the r24 top over the four r21
-partitions meets every mode and corner (setup +2.9 ps at SS, hold +4.2 ps at FF), and the own checks pass on
-both levels. Neither level's sign-off came from one `make signoff` run: each came from the flow's stages run
-one by one, and a clean run has not been made. The B stepping cannot pass `electrical` on this base: the timer
-holds the frozen clock tree's pins to the B limit of 110 ps too, and 10 partition clock pins read 110 to 144
-ps; the partition is being built again with its long tree nets split (r25). Every open item is in
-`signoff/pending` and below.
+**Status: the partition is signed off in both steppings; the top is signed off in the A stepping on the
+earlier partition (r24 on r21), and its rebuild on the present partition is in progress.** Both levels are
+routed on the outline of the freeze (partition 94.176 x 211.680 um, top 482.112 x 235.680 um, 2.05 to 1).
+
+- The partition, built again with its long clock tree nets split by copies of their drivers (r25), ends
+  `signoff run` with SIGNOFF PASS (28 checks, lock compared, figures recorded in `runs/signoff.csv`): setup
+  +2.2 ps at SS, hold +8.5 ps at FF, every clock tree input at most 63.0 ps at SS on the extraction (r21 read
+  up to 143.9 ps), IR drop 0.35% VDD and 0.31% VSS, 45.9 mW on the workload.
+- Its B stepping ECO (r28: 54 data-net repeaters and 91 threshold-voltage swaps on a copy of the routed
+  database, tree, ports and pins frozen) ends `signoff run signoff/sib_part_eco.toml` with SIGNOFF PASS (29
+  checks, recorded): setup +1.8 ps at SS, hold +4.2 ps at FF with 10 ps of hold uncertainty, worst data
+  transition 108.0 ps against 110.
+- The top on the r21 partition (r24) ends `signoff run` with SIGNOFF PASS (29 checks, recorded): setup +6.4
+  ps at SS, hold +4.2 ps at FF, IR drop 1.75% VDD and 1.93% VSS, 238 mW, and flat timing with its four
+  partitions meets every mode and corner with no endpoint left untimed.
+- The top on the r25 partition, with its tree repeated every 70 um for the B stepping (r26), passed 28 of
+  its 29 checks (setup +18.1 ps at SS, hold +4.6 ps at FF) and failed `crossings`: a scan chain ended on a
+  reset synchronizer's first stage. The scan stitch is fixed (e1b0fe7), and the top is being built again
+  (r27), to be followed by its sign-off and its B ECO.
+
+No level's sign-off came from one `make signoff` run: each came from the flow's stages run one by one. Every
+open item is in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -50,23 +56,23 @@ typical view only, so every figure through them is an estimate.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
-| Core clock, sib_part | 0.952 ns, no negative slack | +2.9 ps at SS (sign-off after the ECO, SIGNOFF PASS); +137.2 ps at TT, +211.4 ps at FF | r21, 889f82a | met |
+| Core clock, sib_part | 0.952 ns, no negative slack | +2.2 ps at SS, +196.2 ps at TT, +249.8 ps at FF (sign-off after the ECO, SIGNOFF PASS); B stepping +1.8 / +196.5 / +251.1 ps (SIGNOFF PASS) | r25, 998ba46; r28, d16cda7 | met in both steppings |
 | Core clock, sib_top | 0.952 ns, no negative slack | +6.4 ps at SS, +163.3 ps at TT, +212.1 ps at FF (sign-off on the r21 partition's corrected views, SIGNOFF PASS) | r24, 191ed8e | met |
-| Hold at SS and FF | no negative slack, 5 ps uncertainty | sib_part +6.5 ps at FF, +14.6 ps at TT, +24.1 ps at SS in both modes (sign-off after the ECO); sib_top +4.2 ps at FF, +16.4 ps at TT, +19.1 ps at SS in both modes (sign-off) | r21; r24 | met |
-| Shift mode | 10 ns | sib_top setup +267.8 ps at SS (reset recovery), hold +4.2 ps at FF (sign-off, r24); the partition's met at sign-off (r21) | r24; r21 | met |
+| Hold at SS and FF | no negative slack, 5 ps uncertainty (10 ps in the B stepping) | sib_part +8.5 ps at FF, +21.1 ps at TT, +30.0 ps at SS (sign-off, r25; shift +20.6 ps at TT); B stepping +4.2 / +16.1 / +25.0 ps with 10 ps (r28); sib_top +4.2 ps at FF, +16.4 ps at TT, +19.1 ps at SS in both modes (sign-off, r24) | r25; r28; r24 | met; the top's B stepping open |
+| Shift mode | 10 ns | sib_top setup +267.8 ps at SS (reset recovery), hold +4.2 ps at FF (sign-off, r24); sib_part setup +1,505 ps at SS, hold +8.5 ps at FF (sign-off, r25) | r24; r25 | met |
 | Flat timing | no negative slack, every endpoint timed | r24 top with r21 partitions, the top's sign-off constraints: func setup +2.9 / +163.3 / +212.1 ps and hold +19.1 / +14.6 / +4.2 ps at SS / TT / FF; shift setup +267.8 / +441.8 / +537.9 ps and hold +19.1 / +14.6 / +4.2 ps, no untimed endpoint (flat timing at 998ba46; before it, the kit's clock gates left 47,736 shift endpoints untimed at SS) | r24, own check | met |
 | Flow against sign-off | within about 10 ps | equal to 0.1 ps on the r12 layout once the extraction is read into both scenes | r14 | met |
 | Macro hold at FF, partition | hold met with no buffer (R13) | 26.8 ps with no buffer at the tree, per-column branch (placement wires) | tree at 12957b8 | met at the tree |
-| Max data transition | 150 ps (about 100 ps in the base; 110 ps in the B stepping) | both levels within 150 ps at sign-off (r21, r24); the partition's routed base has 215 data pins on 40 nets at 110-129 ps, 9 of them still over 110 ps after the B ECO's repeaters (r23) | r21; r24; r23 | met in A; open in B |
-| Clock-pin transition | 60 ps at typical (sign-off, ASAP7) | sib_part 52.7 ps at TT (sign-off clocks check, r21); sib_top 42.5 ps at TT (r24); own clock-path check at every corner and mode 143.9 ps (sib_part, r21) and 120.5 ps (sib_top, r24) against 150 | r21; r24 | met |
-| SLVT share | at most 28% of cells | sib_part 5.79% (3,455 of 59,678); sib_top 1.40% (585 of 41,747); all levels 5.14% (14,405 of 280,459) | r21; r24, own check | met |
-| Hold buffers | under 10% of cell area | sib_part 5.58% (6,094); sib_top 5.75% (4,711) | r21; r24, own check | met |
-| Scan shift | every chain | the partition's 4 chains (r21) and the top's 20, through the partitions' netlists (r24), shift through on the final netlists | r21; r24, own check | met |
-| Partition utilization | 54% | 52.0% on the scan netlist, 64.4% on the final layout | r21, own check | met |
+| Max data transition | 150 ps (about 100 ps in the base; 110 ps in the B stepping) | both levels within 150 ps at sign-off (partition worst 123.7 ps, r25; top r24); partition B stepping 108.0 ps against 110 at sign-off (r28); the top's B ECO has not run on a top that signs off | r25; r24; r28 | met in A; met in B for the partition, open for the top |
+| Clock-pin transition | 60 ps at typical (sign-off, ASAP7) | sib_part 50.6 ps at TT (sign-off clocks check, r25); sib_top 42.5 ps at TT (r24); own clock-path check at every corner and mode 63.0 ps (sib_part, r25, also under the B stepping's 110 ps) and 120.5 ps (sib_top, r24) against 150 | r25; r24 | met |
+| SLVT share | at most 28% of cells | sib_part 4.39% (2,603 of 59,309, r25; 4.38% after the B ECO); sib_top 1.40% (585 of 41,747, r24); all levels 5.14% (r24 with r21) | r25; r28; r24, own check | met |
+| Hold buffers | under 10% of cell area | sib_part 5.24% (5,703, r25; 5.23% after the B ECO); sib_top 5.75% (4,711, r24) | r25; r28; r24, own check | met |
+| Scan shift | every chain | the partition's 4 chains (r25, and after the B ECO) and the top's 20, through the partitions' netlists (r24), shift through on the final netlists | r25; r28; r24, own check | met |
+| Partition utilization | 54% | 52.0% on the scan netlist, 64.2% on the final layout | r25, own check | met |
 | Outline | about twice as wide as tall; at most 20,300 and 115,000 um2 | 94.176 x 211.680 um (19,935 um2); top 482.112 x 235.680 um (113,624 um2, 2.05 to 1) | r15, r16 | met by the floorplan |
 | Top channels | at most 12 um | 11.664 um | r16 | met |
 | Routing layers | partition M1-M6, top M1-M7 | both levels routed with no router violation; top M2 25.8% and M3 18.6% at global route | r17, r18, r19 | met |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.35% VDD / 0.39% VSS at sign-off (r21); top 1.75% VDD / 1.93% VSS at sign-off with each partition at 45.8 mW (r24) | r21; r24 | met |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.35% VDD / 0.31% VSS at sign-off (r25); top 1.75% VDD / 1.93% VSS at sign-off with each partition at 45.8 mW (r24) | r25; r24 | met |
 | Readout latency | at most 14 cycles | 12 | bench workload, RTL | met on RTL |
 | Readout gaps | 0 | 0 | bench workload, RTL | met on RTL |
 | Trajectory dwells | 160,000 | 160,000 | bench workload, RTL | met on RTL |
@@ -74,8 +80,8 @@ typical view only, so every figure through them is an estimate.
 | Dwells a cycle | 4.0 | 4.0000 | bench workload, RTL | met on RTL |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI, 9c13585 | met |
 | Mutants, sib_top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | bridge change, 266819f | met |
-| Mutants, sib_part | 26 of 30, 14 of 20 control | passes; 76.7% by the system bench alone, which a release counts | CI, 9c13585 | met, open for the release |
-| Cells, sib_part | about 23,000 (estimate) | 59,678 on the final layout | r21 | over twice the estimate |
+| Mutants, sib_part | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 with both benches; 25 of 30 (83.3%) by the system bench alone, which a release counts | r25 sign-off, 998ba46 | met, open for the release |
+| Cells, sib_part | about 23,000 (estimate) | 59,309 on the final layout | r25 | over twice the estimate |
 | Cells, sib_top | about 16,000 (estimate) | 41,747 on the r24 layout | r24, own check | over twice the estimate |
 
 The cell estimates were low: every queue entry takes up to four hits a cycle, and the normalizer's
@@ -123,24 +129,17 @@ Results live under `build/`, which may be a link to a cache folder. CI starts fr
 
 The items listed in `signoff/pending`, and these, in order:
 
-- The B stepping: the timer holds the propagated clock tree's pins to the B stepping's 110 ps as well (a
-  data-path limit reaches them, a clock-path limit reaches none), and the frozen r20 partition tree has 10
-  pins at 110 to 144 ps, on the nets from the tree builder's last H-tree level to its leaf buffers (a BUFx24
-  to 10 to 13 leaf buffers over 46 to 95 um) and the port's 103 um net to the root. The base tree has to be
-  built to 110 ps at every corner before the B stepping can pass `electrical`. The clock tree stage now splits
-  those nets by copies of their drivers (`flow/scripts/cts_split.tcl`, from 1985804), which keeps every branch's
-  number of stages; on the r21 placement the worst tree input fell from 173 to 109 ps by an estimate matched
-  to the extraction, with the registers' insertion spread unchanged. The partition is being built again with
-  it (r25); its layout, sign-off and the top on its views are to come. The top's own tree (built by its
-  script) has two pins over 110 ps at SS on the r24 extraction: the east memory column's spine (a BUFx12f to 4
-  buffers over 170 um, 120.5 ps) and the readout gate's branch (104 um, 116.2 ps); they need the same
-  treatment in the top's tree script. The partition's B ECO on the old base
-  (r23) left 9 data pins over 110 ps (up to 118.7 ps) and setup at -9.2 ps at SS in the flow. No B sign-off
-  has run, and the top's B ECO has not.
-- The flow at this commit differs from the one that built the signed-off pair from the clock tree on (the
-  tree splitting above), so a clean run builds the r25 partition, not r21, and the top on its views. A
-  rebuild of the partition from synthesis at the current constraints reproduced r20's placement exactly
-  (every instance at the same place), so the stages before the tree repeat.
+- The top on the r25 partition: r26 failed sign-off's `crossings` on its scan chain's end (fixed in the
+  stitch, e1b0fe7); its rebuild (r27), sign-off, flat timing with the r25 partitions and own checks, and then
+  its B ECO and B sign-off, are in progress. Until they pass, the top's A sign-off is r24's, on the r21
+  partition.
+- The flow at this commit differs from the one that built the signed-off results in three scripts since: the
+  ECO (three fixes to its data-net repeaters, up to 29b1938), which the A stepping's ECOs ran before (they
+  found no data net over its limit, and the new 2 ps margin adds none in the A stepping, whose worst data pin
+  sits 26 ps under its limit in the partition; reasoned, not rerun); and the scan stitch, which changes no
+  partition chain, since the partition excludes no flop from a chain's end. A clean run therefore rebuilds every
+  stage of both levels. A rebuild of the partition from synthesis at the same constraints reproduced r20's
+  placement exactly (every instance at the same place).
 - The ECO's detailed route on a routed block read back from its database: the router marked the clock root
   nets' double spacing to rails across the whole top and could not clear it; with that rule taken off them
   for the ECO's route, the top's 19 new nets routed to 0 markers in 4 passes, and the partition's 81 (B

@@ -138,8 +138,10 @@ The items listed in `signoff/pending`, and these, in order:
   found no data net over its limit, and the new 2 ps margin adds none in the A stepping, whose worst data pin
   sits 26 ps under its limit in the partition; reasoned, not rerun); and the scan stitch, which changes no
   partition chain, since the partition excludes no flop from a chain's end. A clean run therefore rebuilds every
-  stage of both levels. A rebuild of the partition from synthesis at the same constraints reproduced r20's
-  placement exactly (every instance at the same place).
+  stage of both levels. The partition rebuilt from synthesis with the new stitch (c6aa36f, 12 threads) came out
+  through detailed placement exactly as r25: every instance's master, location and orientation and every pin's
+  net are the same (359,069 lines compared). The partition's stages from the tree to detailed routing have not
+  changed since r25 was built.
 - The ECO's detailed route on a routed block read back from its database: the router marked the clock root
   nets' double spacing to rails across the whole top and could not clear it; with that rule taken off them
   for the ECO's route, the top's 19 new nets routed to 0 markers in 4 passes, and the partition's 81 (B

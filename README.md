@@ -134,10 +134,10 @@ The items listed in `signoff/pending`, and these, in order:
   its B ECO and B sign-off, are in progress. Until they pass, the top's A sign-off is r24's, on the r21
   partition.
 - The flow at this commit differs from the one that built the signed-off results in three scripts since: the
-  ECO (three fixes to its data-net repeaters, up to 29b1938), which the A stepping's ECOs ran before (they
-  found no data net over its limit, and the new 2 ps margin adds none in the A stepping, whose worst data pin
-  sits 26 ps under its limit in the partition; reasoned, not rerun); and the scan stitch, which changes no
-  partition chain, since the partition excludes no flop from a chain's end. A clean run therefore rebuilds every
+  ECO (three fixes to its data-net repeaters, up to 29b1938), which the partition's A stepping ECO ran
+  before; and the scan stitch, which changes no partition chain, since the partition excludes no flop from a
+  chain's end. The partition's A ECO run again at 53686cb on a copy of r25's routed database gave the same
+  final netlist, views and extraction as r25 (byte for byte but the SPEF's date). A clean run therefore rebuilds every
   stage of both levels. The partition rebuilt from synthesis with the new stitch (c6aa36f, 12 threads) came out
   through detailed placement exactly as r25: every instance's master, location and orientation and every pin's
   net are the same (359,069 lines compared). The partition's stages from the tree to detailed routing have not

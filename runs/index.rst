@@ -331,6 +331,16 @@ count. Area is standard-cell area at the stage reached.
      - 0
      - 0 (rule deck)
      - 7,945
+   * - r27
+     - c24ad46 RTL, top built at e1b0fe7 (scan stitch fix) on the r25 partition's views; its B ECO on the same routed database
+     - sib_top
+     - sign-off, after the ECO (SIGNOFF FAIL: slack; B stepping also electrical)
+     - -79.6
+     - -2.78
+     - +3.9 (FF, flow)
+     - 0
+     - see record
+     - see record
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).

@@ -12,9 +12,10 @@ the tile east, four normalized 16-bit pixels a cycle. It is built in ASAP7 for 1
 database): front end and delay-line macros west, the four partitions in one row, the normalizer and its
 reciprocal tables east. The routed partition is in `runs/sib_part_routed.png` (r25, its final database).*
 
-**Status: the partition is signed off in both steppings; the top is signed off in the A stepping on the
-earlier partition (r24 on r21), and its rebuild on the present partition is in progress.** Both levels are
-routed on the outline of the freeze (partition 94.176 x 211.680 um, top 482.112 x 235.680 um, 2.05 to 1).
+**Status: the partition is signed off in both steppings. The top is signed off in the A stepping only on
+the earlier partition (r24 on r21); rebuilt on the present partition and flow (r27) it misses setup by 79.6
+ps at SS, so neither the top's A rebuild nor its B stepping is signed off.** Both levels are routed on the
+outline of the freeze (partition 94.176 x 211.680 um, top 482.112 x 235.680 um, 2.05 to 1).
 
 - The partition, built again with its long clock tree nets split by copies of their drivers (r25), ends
   `signoff run` with SIGNOFF PASS (28 checks, lock compared, figures recorded in `runs/signoff.csv`): setup
@@ -27,10 +28,12 @@ routed on the outline of the freeze (partition 94.176 x 211.680 um, top 482.112 
 - The top on the r21 partition (r24) ends `signoff run` with SIGNOFF PASS (29 checks, recorded): setup +6.4
   ps at SS, hold +4.2 ps at FF, IR drop 1.75% VDD and 1.93% VSS, 238 mW, and flat timing with its four
   partitions meets every mode and corner with no endpoint left untimed.
-- The top on the r25 partition, with its tree repeated every 70 um for the B stepping (r26), passed 28 of
-  its 29 checks (setup +18.1 ps at SS, hold +4.6 ps at FF) and failed `crossings`: a scan chain ended on a
-  reset synchronizer's first stage. The scan stitch is fixed (e1b0fe7), and the top is being built again
-  (r27), to be followed by its sign-off and its B ECO.
+- The top on the r25 partition, with its tree repeated every 70 um for the B stepping (r26), passed 28 of its
+  29 checks (setup +18.1 ps at SS, hold +4.6 ps at FF) and failed `crossings`, since a scan chain ended on a
+  reset synchronizer's first stage. With the stitch fixed (e1b0fe7) the rebuilt top (r27) passes `crossings`
+  but misses setup by 79.6 ps at SS from a reciprocal table's 62-load read data net, which its ECO did not
+  see on the extraction; its B ECO misses the same path and leaves 5 pins over 110 ps (`runs/r27` and the
+  record).
 
 No level's sign-off came from one `make signoff` run: each came from the flow's stages run one by one. Every
 open item is in `signoff/pending` and below.
@@ -57,7 +60,7 @@ typical view only, so every figure through them is an estimate.
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | Core clock, sib_part | 0.952 ns, no negative slack | +2.2 ps at SS, +196.2 ps at TT, +249.8 ps at FF (sign-off after the ECO, SIGNOFF PASS); B stepping +1.8 / +196.5 / +251.1 ps (SIGNOFF PASS) | r25, 998ba46; r28, d16cda7 | met in both steppings |
-| Core clock, sib_top | 0.952 ns, no negative slack | +6.4 ps at SS, +163.3 ps at TT, +212.1 ps at FF (sign-off on the r21 partition's corrected views, SIGNOFF PASS) | r24, 191ed8e | met |
+| Core clock, sib_top | 0.952 ns, no negative slack | +6.4 ps at SS, +163.3 ps at TT, +212.1 ps at FF (sign-off on the r21 partition's corrected views, SIGNOFF PASS); rebuilt on r25 at the present flow -79.6 ps at SS (sign-off, r27) | r24, 191ed8e; r27, e1b0fe7 | met on r21 (r24); missed on r25 (r27) |
 | Hold at SS and FF | no negative slack, 5 ps uncertainty (10 ps in the B stepping) | sib_part +8.5 ps at FF, +21.1 ps at TT, +30.0 ps at SS (sign-off, r25; shift +20.6 ps at TT); B stepping +4.2 / +16.1 / +25.0 ps with 10 ps (r28); sib_top +4.2 ps at FF, +16.4 ps at TT, +19.1 ps at SS in both modes (sign-off, r24) | r25; r28; r24 | met; the top's B stepping open |
 | Shift mode | 10 ns | sib_top setup +267.8 ps at SS (reset recovery), hold +4.2 ps at FF (sign-off, r24); sib_part setup +1,505 ps at SS, hold +8.5 ps at FF (sign-off, r25) | r24; r25 | met |
 | Flat timing | no negative slack, every endpoint timed | r24 top with r21 partitions, the top's sign-off constraints: func setup +2.9 / +163.3 / +212.1 ps and hold +19.1 / +14.6 / +4.2 ps at SS / TT / FF; shift setup +267.8 / +441.8 / +537.9 ps and hold +19.1 / +14.6 / +4.2 ps, no untimed endpoint (flat timing at 998ba46; before it, the kit's clock gates left 47,736 shift endpoints untimed at SS) | r24, own check | met |
@@ -129,10 +132,12 @@ Results live under `build/`, which may be a link to a cache folder. CI starts fr
 
 The items listed in `signoff/pending`, and these, in order:
 
-- The top on the r25 partition: r26 failed sign-off's `crossings` on its scan chain's end (fixed in the
-  stitch, e1b0fe7); its rebuild (r27), sign-off, flat timing with the r25 partitions and own checks, and then
-  its B ECO and B sign-off, are in progress. Until they pass, the top's A sign-off is r24's, on the r21
-  partition.
+- The top at the present flow (r27): the ECO must time its repairs on the extraction (after its threshold-
+  voltage swaps it read +5.7 ps, and the extraction of the same netlist -79.6 ps, so its repair with new and
+  resized cells never ran), and the reciprocal tables' read data should be buffered before the tree (a 62-load,
+  74.5 fF net from the macro pin puts 374 ps of wire on its first gate at SS). Then the top's sign-off, flat
+  timing with the r25 partitions and own checks, and its B ECO and B sign-off. Until then the top's A
+  sign-off is r24's, on the r21 partition.
 - The flow at this commit differs from the one that built the signed-off results in three scripts since: the
   ECO (three fixes to its data-net repeaters, up to 29b1938), which the partition's A stepping ECO ran
   before; and the scan stitch, which changes no partition chain, since the partition excludes no flop from a

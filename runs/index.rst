@@ -337,10 +337,10 @@ count. Area is standard-cell area at the stage reached.
      - sign-off, after the ECO (SIGNOFF FAIL: slack; B stepping also electrical)
      - -79.6
      - -2.78
-     - +3.9 (FF, flow)
+     - +3.9 (FF)
      - 0
-     - see record
-     - see record
+     - 0 (rule deck)
+     - 5,974
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).

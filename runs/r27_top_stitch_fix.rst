@@ -40,6 +40,46 @@ extraction again after each repair step and repairs on what it then reads,
 and the macro read data gets buffered before the tree, since a 62-load net
 from a macro pin is the cause at the root of this path.
 
-Sign-off of r27 and of its B ECO (``build/flow/sib_top_r27b``, same routed
-database, 10 ps hold uncertainty and 110 ps) ran on these layouts; their
-results are in ``runs/r27/``.
+Sign-off
+--------
+
+``signoff run signoff/sib_top.toml`` on r27 with the r25 partition (lock
+compared, 6 jobs, 47 minutes) ends with SIGNOFF FAIL: 28 checks pass,
+``crossings`` among them, and ``slack`` fails on this path alone
+(``runs/r27/sib_top_signoff.txt``)::
+
+    fail setup/func/SS: -0.079616 ns (at least 0),
+    u_normalizer.gen_table[0].u_table.u_macro/rd_out[11] to
+    u_normalizer.gen_scale[0].u_scale.byte_sum[1][12]$_DFF_P_/D;
+    73 of 11428 endpoints miss, by 2.776 ns in all
+
+The B ECO ran on a copy of the same routed database with the r28 partition's
+views (its data-net repeaters, 10 ps of hold uncertainty, 110 ps).
+``signoff run signoff/sib_top_eco.toml`` ends with SIGNOFF FAIL: 28 checks
+pass, ``frozen`` among them, and ``slack`` (the same path, -79.4 ps) and
+``electrical`` fail (``runs/r27/sib_top_eco_signoff.txt``)::
+
+    fail slew/func/SS: 5 pins over; worst u_crossbar.slot_key[1][4]$_DFF_P_/D
+    0.124 ns (at most 0.11), place10451/Y 0.1191 ns (at most 0.11)
+
+==============================  ========================  ========================
+figure at sign-off              r27 (A)                   r27 B ECO
+==============================  ========================  ========================
+setup, func, SS / TT / FF       -79.6 / +30.0 / +63.3 ps  -79.4 / +30.2 / +63.4 ps
+setup, shift, SS                +693.9 ps                 +694.0 ps
+hold, func, SS / TT / FF        +35.8 / +21.5 / +3.9 ps   +30.9 / +16.4 / +3.2 ps
+hold, shift, FF                 +3.9 ps                   +2.8 ps (10 ps)
+port skew, clk_core, SS         26.2 ps                   26.0 ps
+clock-pin slew at TT            32.0 ps                   32.0 ps
+IR drop, VDD / VSS              1.75 / 1.93%              1.75 / 1.93%
+power on the workload           238.1 mW                  238.7 mW
+==============================  ========================  ========================
+
+The own checks pass on both (``runs/r27/sib_top_own_checks.txt`` and
+``runs/r27/sib_top_b_own_checks.txt``): the tree's inputs read at most 79.2 ps
+at SS on the extraction (r24: 120.5 ps), under the B stepping's 110 ps, hold
+buffers 5.70% of cell area, SLVT 1.36% at the top and 3.94% over all levels,
+scan shift through all 20 chains, no macro moved by the B ECO. Flat timing
+with the four r25 partitions (``runs/r27/flat_timing.txt``) reads the same
+miss, -79.6 ps at SS in the functional mode, and meets every other mode and
+corner (shift +276.6 ps at SS, hold +3.9 ps at FF), with no endpoint untimed.

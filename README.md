@@ -66,8 +66,8 @@ typical view only, so every figure through them is an estimate.
 | Flat timing | no negative slack, every endpoint timed | r24 top with r21 partitions, the top's sign-off constraints: func setup +2.9 / +163.3 / +212.1 ps and hold +19.1 / +14.6 / +4.2 ps at SS / TT / FF; shift setup +267.8 / +441.8 / +537.9 ps and hold +19.1 / +14.6 / +4.2 ps, no untimed endpoint (flat timing at 998ba46; before it, the kit's clock gates left 47,736 shift endpoints untimed at SS) | r24, own check | met |
 | Flow against sign-off | within about 10 ps | equal to 0.1 ps on the r12 layout once the extraction is read into both scenes | r14 | met |
 | Macro hold at FF, partition | hold met with no buffer (R13) | 26.8 ps with no buffer at the tree, per-column branch (placement wires) | tree at 12957b8 | met at the tree |
-| Max data transition | 150 ps (about 100 ps in the base; 110 ps in the B stepping) | both levels within 150 ps at sign-off (partition worst 123.7 ps, r25; top r24); partition B stepping 108.0 ps against 110 at sign-off (r28); the top's B ECO has not run on a top that signs off | r25; r24; r28 | met in A; met in B for the partition, open for the top |
-| Clock-pin transition | 60 ps at typical (sign-off, ASAP7) | sib_part 50.6 ps at TT (sign-off clocks check, r25); sib_top 42.5 ps at TT (r24); own clock-path check at every corner and mode 63.0 ps (sib_part, r25, also under the B stepping's 110 ps) and 120.5 ps (sib_top, r24) against 150 | r25; r24 | met |
+| Max data transition | 150 ps (about 100 ps in the base; 110 ps in the B stepping) | both levels within 150 ps at sign-off (partition worst 123.7 ps, r25; top r24); partition B stepping 108.0 ps against 110 at sign-off (r28); the top's B ECO on r27 leaves 5 pins over 110 ps, worst 124 ps | r25; r24; r28; r27 | met in A; met in B for the partition, open for the top |
+| Clock-pin transition | 60 ps at typical (sign-off, ASAP7) | sib_part 50.6 ps at TT (sign-off clocks check, r25); sib_top 42.5 ps at TT (r24); own clock-path check at every corner and mode 63.0 ps (sib_part, r25) and 120.5 ps (sib_top, r24) against 150; 79.2 ps on the top's present tree (r27), so both levels' trees are under the B stepping's 110 ps | r25; r24; r27 | met |
 | SLVT share | at most 28% of cells | sib_part 4.39% (2,603 of 59,309, r25; 4.38% after the B ECO); sib_top 1.40% (585 of 41,747, r24); all levels 5.14% (r24 with r21) | r25; r28; r24, own check | met |
 | Hold buffers | under 10% of cell area | sib_part 5.24% (5,703, r25; 5.23% after the B ECO); sib_top 5.75% (4,711, r24) | r25; r28; r24, own check | met |
 | Scan shift | every chain | the partition's 4 chains (r25, and after the B ECO) and the top's 20, through the partitions' netlists (r24), shift through on the final netlists | r25; r28; r24, own check | met |

@@ -118,6 +118,14 @@ if {[worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 90
 }
 bar_smallest_cells
+# repair_timing estimates from placement every net at a cell that it swaps, so the nets of the swapped cells lose
+# their extracted parasitics: on the r27 top the swaps' session read +5.7 ps, while the same netlist read -79.6 ps
+# on the extraction, on a reciprocal table's read data net of 62 loads whose routed wire held 340 ps of delay. A
+# swap keeps every pin and wire, so the extraction still fits every net, and it is read again here; the repairs
+# below, and the decision to repair with new cells, then judge the unchanged nets on their extraction.
+foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+}
 report_repair_state "setup swaps"
 
 # Output ports over the transition limit
@@ -211,13 +219,21 @@ proc slew_violating_data_nets {margin} {
     }
     return [dict keys $nets]
 }
-set data_repeaters 0
-foreach name [slew_violating_data_nets $eco_slew_margin] {
+# One repeater on a net, half way from its driver to the centroid of its loads that lie beyond half of the
+# farthest load's distance, drives those loads. suffix names the repeater after the net.
+proc far_load_repeater {name suffix} {
+    set block [ord::get_db_block]
     set net [$block findNet $name]
     set driver_xy {}
     set loads {}
     foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] - x y
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            # A macro's pin gives no average point here, so the centre of its box serves.
+            set box [$iterm getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
         if {[$iterm isOutputSignal]} {
             set driver_xy [list $x $y]
         } else {
@@ -229,7 +245,7 @@ foreach name [slew_violating_data_nets $eco_slew_margin] {
         set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     if {$driver_xy eq {} || ![llength $loads]} {
-        error "eco: the data net $name over the transition limit has no driver or no load"
+        error "eco: the net $name has no driver or no load"
     }
     lassign $driver_xy x0 y0
     set farthest 0
@@ -251,20 +267,93 @@ foreach name [slew_violating_data_nets $eco_slew_margin] {
     set units [$block getDbUnitsPerMicron]
     set x [expr {($x0 + $sum_x / [llength $far_pins]) / 2.0 / $units}]
     set y [expr {($y0 + $sum_y / [llength $far_pins]) / 2.0 / $units}]
-    set buffer_name [string map {\\ "" [ _ ] "" . _} $name]_slew_repeater
+    set buffer_name [string map {\\ "" [ _ ] "" . _} $name]_$suffix
     # The loads go by object: a list of names with escaped brackets (bus registers) matched no pin, and two nets of
     # the first B stepping ECO on r25 got no repeater.
     set load_pins [lmap pin $far_pins {sta::find_pin $pin}]
     if {"" in $load_pins || "NULL" in $load_pins} {
-        error "eco: a load of the data net $name is not found by name"
+        error "eco: a load of the net $name is not found by name"
     }
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $load_pins -location [list $x $y] \
         -buffer_name $buffer_name -net_name ${buffer_name}_out
+    return [format "%d of %d loads behind a repeater at (%.1f, %.1f) um" [llength $far_pins] [llength $loads] $x $y]
+}
+set data_repeaters 0
+foreach name [slew_violating_data_nets $eco_slew_margin] {
+    puts "eco: data net $name, [far_load_repeater $name slew_repeater]"
     incr data_repeaters
-    puts [format "eco: data net %s, %d of %d loads behind a repeater at (%.1f, %.1f) um" $name \
-        [llength $far_pins] [llength $loads] $x $y]
 }
 report_repair_state "data repeaters"
+
+# Long wires on paths that miss setup
+# A net whose wire alone takes more than eco_wire_delay (ps) from its driver to a load of a path that misses setup
+# is buffered by repair_design's own net repair, with its wires held to eco_wire_length (um). repair_timing judges a
+# net that it changes by its placement estimate, which reads such a wire short: on the r27 top a reciprocal
+# table's read data net (62 loads up to 152 um west of the macro pin, in the south strip) held 325 ps of wire delay
+# on the extraction and about 230 ps on the estimate, and the repair sized one gate on it, read +6.4 ps and left it
+# at -65.9 ps once routed (r29). One repeater for its far loads left them at 300 ps of transition, since they
+# spread over 135 um. Each round finds the paths again, since a repaired net can uncover another behind it.
+set eco_wire_delay 100.0
+set eco_wire_length 60.0
+proc long_wire_drivers {threshold} {
+    set clock_nets {}
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets [$net getName] 1
+    }
+    set drivers {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+        set path [$path_end path]
+        set start [get_full_name [[$path start_path] pin]]
+        # The pins run from the endpoint back to the start, so each load comes just ahead of its driver.
+        set load {}
+        foreach pin [$path pins] {
+            if {$load ne {} && [get_property $pin direction] eq "output"} {
+                set edge [lindex [get_timing_edges -from $pin -to $load] 0]
+                if {$edge eq {}} {
+                    error "eco: no wire from [get_full_name $pin] to [get_full_name $load] on a path"
+                }
+                set delay [expr {max([get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
+                set net [[sta::sta_to_db_pin $load] getNet]
+                if {$delay > $threshold && $net ne "NULL" && ![dict exists $clock_nets [$net getName]]} {
+                    dict set drivers [get_full_name $pin] [format %.1f $delay]
+                }
+            }
+            if {[get_full_name $pin] eq $start} {
+                break
+            }
+            set load [expr {[get_property $pin direction] eq "input" ? $pin : {}}]
+        }
+    }
+    return $drivers
+}
+array set wire_margin_keys [list -slew_margin $data_slew_margin]
+set wire_slew_margin [rsz::parse_percent_margin_arg -slew_margin wire_margin_keys]
+set wire_nets 0
+set wire_buffers 0
+set wire_done {}
+for {set round 1} {$round <= 10} {incr round} {
+    set drivers [long_wire_drivers $eco_wire_delay]
+    set found 0
+    dict for {driver delay} $drivers {
+        if {[dict exists $wire_done $driver]} {
+            continue
+        }
+        dict set wire_done $driver 1
+        incr found
+        set before [llength [$block getInsts]]
+        rsz::repair_net_cmd [get_nets -of_objects [sta::find_pin $driver]] [sta::distance_ui_sta $eco_wire_length] \
+            $wire_slew_margin 0
+        set added [expr {[llength [$block getInsts]] - $before}]
+        incr wire_nets
+        incr wire_buffers $added
+        puts "eco: round $round, the net of $driver with $delay ps of wire on a path that misses setup, $added buffers"
+    }
+    if {!$found} {
+        break
+    }
+}
+puts "eco: $wire_nets long-wire nets, $wire_buffers buffers"
+report_repair_state "wire repeaters"
 
 # Hold by slower threshold voltages on the data path
 # Each cell from the endpoint back to the launching register is tried at the slower threshold voltages, nearest

@@ -1004,15 +1004,33 @@ these steps, each only where the one before left a miss:
    port budgets (the flow times both corners in one session, sign-off one a
    run). A swapped cell keeps its footprint, pins and wires, so nothing is
    routed again. On the r20 partition 52 swaps took setup from -2.0 ps to
-   +2.9 ps, routed and extracted, with no new cell.
+   +2.9 ps, routed and extracted, with no new cell. ``repair_timing``
+   estimates every net at a cell it swaps from placement, so the extraction
+   is read again after the swaps: on the r27 top the swaps read +5.7 ps on
+   those estimates and -79.6 ps on the extraction (r29).
 2. Repeaters: along the line from driver to port for outputs over the
    transition limit, and one half way to the far loads of each data net
    over it. ``repair_design`` judges by the placement estimate, on which
    those nets meet the limit, so it changes nothing there.
-3. Slower threshold voltages for hold, cell by cell back from each endpoint
+3. Long wires: each net on a path that misses setup whose wire alone takes
+   over 100 ps gets ``repair_design``'s net repair with wires of at most
+   60 um. On the r27 top, the read data of the reciprocal table whose scale
+   unit was placed in the south strip had 62 loads up to 152 um from the
+   macro pin and 325 ps of wire, which the placement estimate put at about
+   230 ps, so the repair with new cells sized one gate and left it (r29,
+   -65.9 ps once routed). Two such nets got 3 and 4 buffers, and the ECO
+   routed to +7.0 ps (r31).
+4. Slower threshold voltages for hold, cell by cell back from each endpoint
    under the hold margin, kept only where the endpoint gains and no setup
    or slew check is lost.
-4. Setup and hold repair with new and resized cells.
+5. Setup and hold repair with new and resized cells.
+
+Each round of these steps is routed and extracted, and another round
+follows on the new extraction while a slew, setup or hold violation
+remains, up to three rounds. The top's B stepping needed two: its first
+round left 53 pins at up to 143 ps against 110 ps on the nets that the
+long-wire buffers drive, and the second put repeaters on 6 nets and routed
+to none (r32).
 
 New cells are legalized around the others, which stay where they are, and
 their nets are routed by the detailed router. The router cannot be bounded to

@@ -39,17 +39,17 @@ sib_top,bench_dwells_per_cycle,4
 sib_top,bench_readout_gap_cycles,0
 sib_top,bench_readout_latency_cycles,12
 sib_top,bench_trajectory_dwells,160000
-sib_top,cell_area_um2,5976.62
+sib_top,cell_area_um2,5975.04
 sib_top,core_area_um2,110427
 sib_top,die_area_um2,113624
 sib_top,die_aspect_ratio,2.04562
 sib_top,excepted_endpoints,332
 sib_top,exceptions,10
-sib_top,hold_slack_ns,0.004217
+sib_top,hold_slack_ns,0.003835
 sib_top,max_delays_ns,0.952
 sib_top,period_ns,0.952
-sib_top,power_mw,238.056
-sib_top,setup_slack_ns,0.006361
+sib_top,power_mw,238.102
+sib_top,setup_slack_ns,0.006998
 sib_top,synth_cells,32995
 sib_top,timed_endpoints,28371
-sib_top,wire_length_um,370839
+sib_top,wire_length_um,370649

@@ -341,12 +341,41 @@ count. Area is standard-cell area at the stage reached.
      - 0
      - 0 (rule deck)
      - 5,974
+   * - r29
+     - ECO with the extraction read again after the swaps, on a copy of r27's routed database
+     - sib_top
+     - ECO, routed and extracted (flow)
+     - -65.9
+     - -2.34
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 5,974
+   * - r31
+     - ECO at 4382c65 (long wires buffered) on a copy of r27's routed database, r25 partition
+     - sib_top
+     - sign-off, after the ECO (SIGNOFF PASS)
+     - +7.0
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (rule deck)
+     - 5,975
+   * - r32
+     - B stepping ECO in rounds (40f715b) on a copy of r27's routed database, r28 partition views
+     - sib_top
+     - sign-off of the B stepping (SIGNOFF PASS)
+     - +5.4
+     - 0
+     - +3.0 (FF, 10 ps uncertainty)
+     - 0
+     - 0 (rule deck)
+     - 5,986
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).
 
 Pictures of the placed levels: ``sib_top_placed.png`` (r08) and
 ``sib_part_placed.png`` (r07). Pictures of the routed and filled levels:
-``sib_top_routed.png`` (r24) and ``sib_part_routed.png``
-(r20, the routed partition before its ECO, whose 52 threshold-voltage swaps
-in r21 moved nothing).
+``sib_top_routed.png`` (r31) and ``sib_part_routed.png`` (r25), each from
+its final database.

@@ -53,3 +53,23 @@ sib_top,setup_slack_ns,0.006998
 sib_top,synth_cells,32995
 sib_top,timed_endpoints,28371
 sib_top,wire_length_um,370649
+sib_top_eco,bench_dropped_dwells,0
+sib_top_eco,bench_dwells_per_cycle,4
+sib_top_eco,bench_readout_gap_cycles,0
+sib_top_eco,bench_readout_latency_cycles,12
+sib_top_eco,bench_trajectory_dwells,160000
+sib_top_eco,cell_area_um2,5985.6
+sib_top_eco,core_area_um2,110427
+sib_top_eco,die_area_um2,113624
+sib_top_eco,die_aspect_ratio,2.04562
+sib_top_eco,excepted_endpoints,332
+sib_top_eco,exceptions,10
+sib_top_eco,hold_slack_ns,0.002962
+sib_top_eco,max_delays_ns,0.952
+sib_top_eco,moved_cells_pct,0
+sib_top_eco,period_ns,0.952
+sib_top_eco,power_mw,238.697
+sib_top_eco,setup_slack_ns,0.005366
+sib_top_eco,synth_cells,32995
+sib_top_eco,timed_endpoints,28371
+sib_top_eco,wire_length_um,370530

@@ -135,14 +135,20 @@ IR drop, VDD / VSS              1.75 / 1.93%
 power on the workload           238.7 mW
 ==============================  ==============================
 
+The own checks pass on r32 B (``runs/r32/sib_top_b_own_checks.txt``), the
+frozen macros and partitions among them, and flat timing of the B stepping
+with the four r28 partitions meets every mode and corner
+(``runs/r32/flat_timing_b.txt``): func setup +1.8 / +138.0 / +198.1 ps, hold
++25.0 / +16.1 / +3.0 ps with 10 ps of uncertainty.
+
 The partitions
 --------------
 
 Neither partition ECO meets a miss after its swaps on the extraction (+2.2
 ps), so neither the long-wire step nor a second round runs there. Each was
 run again on a copy of r25's routed database and compared with r25 and r28:
-the A stepping at 4382c65 (after the first change) and at 40f715b, and the B
+the A stepping after the first change, at 4382c65 and at 40f715b, and the B
 stepping at an earlier form of 4382c65 whose long-wire step differed only in
-what it does once a miss is found. Each gave the same ECO database, final
-netlist, DEF, LEF and Liberty views byte for byte, and the A runs the same
-SPEF but its date.
+what it does once a miss is found, and at 40f715b. Each gave the same ECO
+database, final netlist, DEF, LEF and Liberty views byte for byte, and the
+same SPEF but its date.

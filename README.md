@@ -8,14 +8,13 @@ the tile east, four normalized 16-bit pixels a cycle. It is built in ASAP7 for 1
 
 ![Routed top level](runs/sib_top_routed.png)
 
-*Top level routed, ECO'd and filled on the freeze outline (run r24, `flow/scripts/picture.tcl` on the final
+*Top level routed, ECO'd and filled on the freeze outline (run r31, `flow/scripts/picture.tcl` on the final
 database): front end and delay-line macros west, the four partitions in one row, the normalizer and its
 reciprocal tables east. The routed partition is in `runs/sib_part_routed.png` (r25, its final database).*
 
-**Status: the partition is signed off in both steppings. The top is signed off in the A stepping only on
-the earlier partition (r24 on r21); rebuilt on the present partition and flow (r27) it misses setup by 79.6
-ps at SS, so neither the top's A rebuild nor its B stepping is signed off.** Both levels are routed on the
-outline of the freeze (partition 94.176 x 211.680 um, top 482.112 x 235.680 um, 2.05 to 1).
+**Status: both levels are signed off in both steppings on the present partition and flow, each from the
+flow's stages run one by one; `make signoff` has not yet run end to end.** Both levels are routed on the outline of the freeze
+(partition 94.176 x 211.680 um, top 482.112 x 235.680 um, 2.05 to 1).
 
 - The partition, built again with its long clock tree nets split by copies of their drivers (r25), ends
   `signoff run` with SIGNOFF PASS (28 checks, lock compared, figures recorded in `runs/signoff.csv`): setup
@@ -25,15 +24,18 @@ outline of the freeze (partition 94.176 x 211.680 um, top 482.112 x 235.680 um, 
   database, tree, ports and pins frozen) ends `signoff run signoff/sib_part_eco.toml` with SIGNOFF PASS (29
   checks, recorded): setup +1.8 ps at SS, hold +4.2 ps at FF with 10 ps of hold uncertainty, worst data
   transition 108.0 ps against 110.
-- The top on the r21 partition (r24) ends `signoff run` with SIGNOFF PASS (29 checks, recorded): setup +6.4
-  ps at SS, hold +4.2 ps at FF, IR drop 1.75% VDD and 1.93% VSS, 238 mW, and flat timing with its four
-  partitions meets every mode and corner with no endpoint left untimed.
-- The top on the r25 partition, with its tree repeated every 70 um for the B stepping (r26), passed 28 of its
-  29 checks (setup +18.1 ps at SS, hold +4.6 ps at FF) and failed `crossings`, since a scan chain ended on a
-  reset synchronizer's first stage. With the stitch fixed (e1b0fe7) the rebuilt top (r27) passes `crossings`
-  but misses setup by 79.6 ps at SS from a reciprocal table's 62-load read data net, which its ECO did not
-  see on the extraction; its B ECO misses the same path and leaves 5 pins over 110 ps (`runs/r27` and the
-  record).
+- The top on the r25 partition (r31: r27's routed database through the present ECO) ends `signoff run` with
+  SIGNOFF PASS (29 checks, recorded): setup +7.0 ps at SS, hold +3.8 ps at FF, IR drop 1.75% VDD and 1.93%
+  VSS, 238.1 mW, and flat timing with its four partitions meets every mode and corner with no endpoint left
+  untimed. The r27 ECO had missed by 79.6 ps: it judged its repairs on placement estimates of the nets it
+  touched, and a reciprocal table's read data net of 62 loads spread over 135 um of the south strip held
+  325 ps of wire. The ECO now reads the extraction again after its swaps and buffers such long wires on
+  failing paths (`runs/r31_top_long_wires.rst`).
+- Its B stepping ECO (r32, on a copy of r27's routed database with the r28 partition's views) needed two
+  rounds: the first left 53 pins over 110 ps on the long-wire buffers' nets, the second put repeaters on 6
+  nets. `signoff run signoff/sib_top_eco.toml` ends with SIGNOFF PASS (30 checks, `frozen` among them,
+  recorded): setup +5.4 ps at SS, hold +3.0 ps at FF with 10 ps of hold uncertainty, worst data transition
+  107.8 ps against 110, no cell moved. Flat timing of the B stepping meets every mode and corner.
 
 No level's sign-off came from one `make signoff` run: each came from the flow's stages run one by one. Every
 open item is in `signoff/pending` and below.
@@ -60,22 +62,22 @@ typical view only, so every figure through them is an estimate.
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | Core clock, sib_part | 0.952 ns, no negative slack | +2.2 ps at SS, +196.2 ps at TT, +249.8 ps at FF (sign-off after the ECO, SIGNOFF PASS); B stepping +1.8 / +196.5 / +251.1 ps (SIGNOFF PASS) | r25, 998ba46; r28, d16cda7 | met in both steppings |
-| Core clock, sib_top | 0.952 ns, no negative slack | +6.4 ps at SS, +163.3 ps at TT, +212.1 ps at FF (sign-off on the r21 partition's corrected views, SIGNOFF PASS); rebuilt on r25 at the present flow -79.6 ps at SS (sign-off, r27) | r24, 191ed8e; r27, e1b0fe7 | met on r21 (r24); missed on r25 (r27) |
-| Hold at SS and FF | no negative slack, 5 ps uncertainty (10 ps in the B stepping) | sib_part +8.5 ps at FF, +21.1 ps at TT, +30.0 ps at SS (sign-off, r25; shift +20.6 ps at TT); B stepping +4.2 / +16.1 / +25.0 ps with 10 ps (r28); sib_top +4.2 ps at FF, +16.4 ps at TT, +19.1 ps at SS in both modes (sign-off, r24) | r25; r28; r24 | met; the top's B stepping open |
-| Shift mode | 10 ns | sib_top setup +267.8 ps at SS (reset recovery), hold +4.2 ps at FF (sign-off, r24); sib_part setup +1,505 ps at SS, hold +8.5 ps at FF (sign-off, r25) | r24; r25 | met |
-| Flat timing | no negative slack, every endpoint timed | r24 top with r21 partitions, the top's sign-off constraints: func setup +2.9 / +163.3 / +212.1 ps and hold +19.1 / +14.6 / +4.2 ps at SS / TT / FF; shift setup +267.8 / +441.8 / +537.9 ps and hold +19.1 / +14.6 / +4.2 ps, no untimed endpoint (flat timing at 998ba46; before it, the kit's clock gates left 47,736 shift endpoints untimed at SS) | r24, own check | met |
+| Core clock, sib_top | 0.952 ns, no negative slack | +7.0 ps at SS, +140.6 ps at TT, +200.0 ps at FF on the r25 partition (sign-off after the ECO, SIGNOFF PASS); B stepping +5.4 / +138.0 / +198.1 ps (SIGNOFF PASS) | r31, 4382c65; r32, 40f715b | met in both steppings |
+| Hold at SS and FF | no negative slack, 5 ps uncertainty (10 ps in the B stepping) | sib_part +8.5 ps at FF, +21.1 ps at TT, +30.0 ps at SS (sign-off, r25; shift +20.6 ps at TT); B stepping +4.2 / +16.1 / +25.0 ps with 10 ps (r28); sib_top +3.8 ps at FF, +21.5 ps at TT, +35.8 ps at SS in both modes (sign-off, r31); B stepping +3.0 / +16.4 / +30.9 ps at FF / TT / SS with 10 ps (r32) | r25; r28; r31; r32 | met in both steppings |
+| Shift mode | 10 ns | sib_top setup +274.1 ps at SS (reset recovery), hold +3.8 ps at FF (sign-off, r31); sib_part setup +1,505 ps at SS, hold +8.5 ps at FF (sign-off, r25) | r31; r25 | met |
+| Flat timing | no negative slack, every endpoint timed | r31 top with r25 partitions, the top's sign-off constraints: func setup +2.3 / +140.6 / +200.0 ps and hold +30.0 / +21.1 / +3.8 ps at SS / TT / FF; shift setup +274.1 / +444.6 / +540.4 ps and hold +30.0 / +21.1 / +3.8 ps, no untimed endpoint; B stepping (r32 B with r28 partitions) func setup +1.8 / +138.0 / +198.1 ps, hold +25.0 / +16.1 / +3.0 ps with 10 ps (before 998ba46 the kit's clock gates left 47,736 shift endpoints untimed at SS) | r31; r32, own check | met |
 | Flow against sign-off | within about 10 ps | equal to 0.1 ps on the r12 layout once the extraction is read into both scenes | r14 | met |
 | Macro hold at FF, partition | hold met with no buffer (R13) | 26.8 ps with no buffer at the tree, per-column branch (placement wires) | tree at 12957b8 | met at the tree |
-| Max data transition | 150 ps (about 100 ps in the base; 110 ps in the B stepping) | both levels within 150 ps at sign-off (partition worst 123.7 ps, r25; top r24); partition B stepping 108.0 ps against 110 at sign-off (r28); the top's B ECO on r27 leaves 5 pins over 110 ps, worst 124 ps | r25; r24; r28; r27 | met in A; met in B for the partition, open for the top |
-| Clock-pin transition | 60 ps at typical (sign-off, ASAP7) | sib_part 50.6 ps at TT (sign-off clocks check, r25); sib_top 42.5 ps at TT (r24); own clock-path check at every corner and mode 63.0 ps (sib_part, r25) and 120.5 ps (sib_top, r24) against 150; 79.2 ps on the top's present tree (r27), so both levels' trees are under the B stepping's 110 ps | r25; r24; r27 | met |
-| SLVT share | at most 28% of cells | sib_part 4.39% (2,603 of 59,309, r25; 4.38% after the B ECO); sib_top 1.40% (585 of 41,747, r24); all levels 5.14% (r24 with r21) | r25; r28; r24, own check | met |
-| Hold buffers | under 10% of cell area | sib_part 5.24% (5,703, r25; 5.23% after the B ECO); sib_top 5.75% (4,711, r24) | r25; r28; r24, own check | met |
-| Scan shift | every chain | the partition's 4 chains (r25, and after the B ECO) and the top's 20, through the partitions' netlists (r24), shift through on the final netlists | r25; r28; r24, own check | met |
+| Max data transition | 150 ps (about 100 ps in the base; 110 ps in the B stepping) | both levels within 150 ps at sign-off (partition worst 123.7 ps, r25; top 148.9 ps at FF on a load of the ECO's long-wire buffers, well above the base's 100 ps, r31); partition B stepping 108.0 ps against 110 at sign-off (r28); top B stepping 107.8 ps against 110 at sign-off (r32) | r25; r31; r28; r32 | met in both steppings |
+| Clock-pin transition | 60 ps at typical (sign-off, ASAP7) | sib_part 50.6 ps at TT (sign-off clocks check, r25); sib_top 32.0 ps at TT (r31); own clock-path check at every corner and mode 63.0 ps (sib_part, r25) and 79.2 ps (sib_top, r31) against 150, so both levels' trees are under the B stepping's 110 ps | r25; r31 | met |
+| SLVT share | at most 28% of cells | sib_part 4.39% (2,603 of 59,309, r25; 4.38% after the B ECO); sib_top 1.37% (569 of 41,661, r31); all levels 3.94% (r31 with r25) | r25; r28; r31, own check | met |
+| Hold buffers | under 10% of cell area | sib_part 5.24% (5,703, r25; 5.23% after the B ECO); sib_top 5.70% (4,670, r31) | r25; r28; r31, own check | met |
+| Scan shift | every chain | the partition's 4 chains (r25, and after the B ECO) and the top's 20, through the partitions' netlists (r31), shift through on the final netlists | r25; r28; r31, own check | met |
 | Partition utilization | 54% | 52.0% on the scan netlist, 64.2% on the final layout | r25, own check | met |
 | Outline | about twice as wide as tall; at most 20,300 and 115,000 um2 | 94.176 x 211.680 um (19,935 um2); top 482.112 x 235.680 um (113,624 um2, 2.05 to 1) | r15, r16 | met by the floorplan |
 | Top channels | at most 12 um | 11.664 um | r16 | met |
 | Routing layers | partition M1-M6, top M1-M7 | both levels routed with no router violation; top M2 25.8% and M3 18.6% at global route | r17, r18, r19 | met |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.35% VDD / 0.31% VSS at sign-off (r25); top 1.75% VDD / 1.93% VSS at sign-off with each partition at 45.8 mW (r24) | r25; r24 | met |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.35% VDD / 0.31% VSS at sign-off (r25); top 1.75% VDD / 1.93% VSS at sign-off (r31) | r25; r31 | met |
 | Readout latency | at most 14 cycles | 12 | bench workload, RTL | met on RTL |
 | Readout gaps | 0 | 0 | bench workload, RTL | met on RTL |
 | Trajectory dwells | 160,000 | 160,000 | bench workload, RTL | met on RTL |
@@ -85,7 +87,7 @@ typical view only, so every figure through them is an estimate.
 | Mutants, sib_top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | bridge change, 266819f | met |
 | Mutants, sib_part | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 with both benches; 25 of 30 (83.3%) by the system bench alone, which a release counts | r25 sign-off, 998ba46 | met, open for the release |
 | Cells, sib_part | about 23,000 (estimate) | 59,309 on the final layout | r25 | over twice the estimate |
-| Cells, sib_top | about 16,000 (estimate) | 41,747 on the r24 layout | r24, own check | over twice the estimate |
+| Cells, sib_top | about 16,000 (estimate) | 41,661 on the r31 layout | r31, own check | over twice the estimate |
 
 The cell estimates were low: every queue entry takes up to four hits a cycle, and the normalizer's
 product is exact. `QUEUE_DEPTH` is 5, the reference model's smallest depth with no drop on the
@@ -132,21 +134,18 @@ Results live under `build/`, which may be a link to a cache folder. CI starts fr
 
 The items listed in `signoff/pending`, and these, in order:
 
-- The top at the present flow (r27): the ECO must time its repairs on the extraction (after its threshold-
-  voltage swaps it read +5.7 ps, and the extraction of the same netlist -79.6 ps, so its repair with new and
-  resized cells never ran), and the reciprocal tables' read data should be buffered before the tree (a 62-load,
-  74.5 fF net from the macro pin puts 374 ps of wire on its first gate at SS). Then the top's sign-off, flat
-  timing with the r25 partitions and own checks, and its B ECO and B sign-off. Until then the top's A
-  sign-off is r24's, on the r21 partition.
-- The flow at this commit differs from the one that built the signed-off results in three scripts since: the
-  ECO (three fixes to its data-net repeaters, up to 29b1938), which the partition's A stepping ECO ran
-  before; and the scan stitch, which changes no partition chain, since the partition excludes no flop from a
-  chain's end. The partition's A ECO run again at 53686cb on a copy of r25's routed database gave the same
-  final netlist, views and extraction as r25 (byte for byte but the SPEF's date). A clean run therefore rebuilds every
-  stage of both levels. The partition rebuilt from synthesis with the new stitch (c6aa36f, 12 threads) came out
-  through detailed placement exactly as r25: every instance's master, location and orientation and every pin's
-  net are the same (359,069 lines compared). The partition's stages from the tree to detailed routing have not
-  changed since r25 was built.
+- The top's A result (r31) comes from r27's routed database through the present ECO; the top's stages up to
+  detailed routing are r27's, built at e1b0fe7, and have not changed since. The top's ECO run again at
+  40f715b gave r31's databases, views and extraction byte for byte.
+- The partition's signed-off databases (r25, r28) were built before the last ECO changes. Its A and B ECOs
+  run again at 40f715b on copies of r25's routed database gave r25's and r28's databases, views and
+  extraction byte for byte (but the SPEF's date), since neither meets a miss that the new steps act on. The
+  partition rebuilt from synthesis with the present scan stitch (c6aa36f, 12 threads) came out through
+  detailed placement exactly as r25 (359,069 instance and pin lines compared), and its stages from the tree
+  to detailed routing have not changed since r25 was built.
+- The top's data transition after the ECO reaches 148.9 ps at FF in the A stepping, on the loads of the
+  long-wire buffers, against a base that the flow repairs to about 100 ps: the ECO's rounds repair only what
+  is over the limit.
 - The ECO's detailed route on a routed block read back from its database: the router marked the clock root
   nets' double spacing to rails across the whole top and could not clear it; with that rule taken off them
   for the ECO's route, the top's 19 new nets routed to 0 markers in 4 passes, and the partition's 81 (B

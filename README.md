@@ -66,7 +66,7 @@ typical view only, so every figure through them is an estimate.
 | Hold at SS and FF | no negative slack, 5 ps uncertainty (10 ps in the B stepping) | sib_part +8.5 ps at FF, +21.1 ps at TT, +30.0 ps at SS (sign-off, r25; shift +20.6 ps at TT); B stepping +4.2 / +16.1 / +25.0 ps with 10 ps (r28); sib_top +3.8 ps at FF, +21.5 ps at TT, +35.8 ps at SS in both modes (sign-off, r31); B stepping +3.0 / +16.4 / +30.9 ps at FF / TT / SS with 10 ps (r32) | r25; r28; r31; r32 | met in both steppings |
 | Shift mode | 10 ns | sib_top setup +274.1 ps at SS (reset recovery), hold +3.8 ps at FF (sign-off, r31); sib_part setup +1,505 ps at SS, hold +8.5 ps at FF (sign-off, r25) | r31; r25 | met |
 | Flat timing | no negative slack, every endpoint timed | r31 top with r25 partitions, the top's sign-off constraints: func setup +2.3 / +140.6 / +200.0 ps and hold +30.0 / +21.1 / +3.8 ps at SS / TT / FF; shift setup +274.1 / +444.6 / +540.4 ps and hold +30.0 / +21.1 / +3.8 ps, no untimed endpoint; B stepping (r32 B with r28 partitions) func setup +1.8 / +138.0 / +198.1 ps, hold +25.0 / +16.1 / +3.0 ps with 10 ps (before 998ba46 the kit's clock gates left 47,736 shift endpoints untimed at SS) | r31; r32, own check | met |
-| Flow against sign-off | within about 10 ps | equal to 0.1 ps on the r12 layout once the extraction is read into both scenes | r14 | met |
+| Flow against sign-off | within about 10 ps | equal to 0.1 ps on the r12 layout once the extraction is read into both scenes; the ECO's routed figures against sign-off's on the top: setup +7.0 against +7.0 ps at SS and hold +3.8 against +3.8 ps at FF (r31), +5.4 against +5.4 ps and +3.0 against +3.0 ps (r32 B) | r14; r31; r32 | met |
 | Macro hold at FF, partition | hold met with no buffer (R13) | 26.8 ps with no buffer at the tree, per-column branch (placement wires) | tree at 12957b8 | met at the tree |
 | Max data transition | 150 ps (about 100 ps in the base; 110 ps in the B stepping) | both levels within 150 ps at sign-off (partition worst 123.7 ps, r25; top 148.9 ps at FF on a load of the ECO's long-wire buffers, well above the base's 100 ps, r31); partition B stepping 108.0 ps against 110 at sign-off (r28); top B stepping 107.8 ps against 110 at sign-off (r32) | r25; r31; r28; r32 | met in both steppings |
 | Clock-pin transition | 60 ps at typical (sign-off, ASAP7) | sib_part 50.6 ps at TT (sign-off clocks check, r25); sib_top 32.0 ps at TT (r31); own clock-path check at every corner and mode 63.0 ps (sib_part, r25) and 79.2 ps (sib_top, r31) against 150, so both levels' trees are under the B stepping's 110 ps | r25; r31 | met |

@@ -3,9 +3,9 @@ r29 to r32: the top's ECO on the extraction, and its long wires buffered
 
 The r27 top missed setup by 79.6 ps at SS on one net, the east reciprocal
 table's read data bit 11 (``u_normalizer.gen_scale[0].u_scale.reciprocal[11]``).
-The scale unit that reads table 0 was placed in the south strip, along the
-partitions' return registers, so the net's 62 loads lie 60 to 152 um west of
-the macro pin, between x = 319 and 454 um. On the extraction the net holds
+The scale unit that reads table 0 was placed in the south strip below the
+partitions, so the net's 62 loads lie up to 152 um west of the macro pin,
+between x = 319 and 454 um. On the extraction the net holds
 37.4 fF of wire and 8.6 kOhm from the pin to its farthest load, an Elmore delay
 of 336 ps (325 ps on the timer's wire arc, 339.5 ps with the derate). Its
 placement estimate gives about the same wire capacitance but about 230 ps.

@@ -28,13 +28,21 @@ content_of() {
     done | sha256sum | cut -d' ' -f1
 }
 
+# A partition's views count by their own names, so that the top's keys do not depend on where the partition's
+# build lies (inside the checkout for make, elsewhere for a run by hand).
+views_of() {
+    find "$@" -type f 2>/dev/null | LC_ALL=C sort | while read -r file; do
+        echo "$(sha256sum <"$file" | cut -d' ' -f1) $(basename "$file")"
+    done | sha256sum | cut -d' ' -f1
+}
+
 stage_key() {
     settings="${SIB_STEPPING:+SIB_STEPPING=$SIB_STEPPING }FLOW_SYNTH_ARGS=${FLOW_SYNTH_ARGS:-} FLOW_PICTURE_WIDTH=${FLOW_PICTURE_WIDTH:-} FLOW_QUICK=${FLOW_QUICK:-} FLOW_CORNERS=${FLOW_CORNERS:-} FLOW_REPAIR_TNS=${FLOW_REPAIR_TNS:-} FLOW_SLVT=${FLOW_SLVT:-} threads=$threads"
     if [ "$1" = synth ]; then
         inputs=$(content_of "$root/rtl" "$root/flow/$level/config.mk" "$root/flow/sdc/$level.sdc")
         if [ "$level" = sib_top ]; then
             part=${PART_BUILD:-$root/build/flow/sib_part}
-            inputs="$inputs $(content_of "$part/sib_part.lef" "$part/sib_part_slow.lib")"
+            inputs="$inputs $(views_of "$part/sib_part.lef" "$part/sib_part_slow.lib")"
         fi
         echo "$settings $inputs" | sha256sum | cut -d' ' -f1
         return
@@ -59,7 +67,7 @@ stage_key() {
     # The top's stages read the partition's views, so new views take the top through its stages again.
     if [ "$level" = sib_top ]; then
         part=${PART_BUILD:-$root/build/flow/sib_part}
-        inputs="$inputs $(content_of "$part/sib_part.lef" "$part/sib_part_slow.lib" "$part/sib_part_typical.lib" "$part/sib_part_fast.lib")"
+        inputs="$inputs $(views_of "$part/sib_part.lef" "$part/sib_part_slow.lib" "$part/sib_part_typical.lib" "$part/sib_part_fast.lib")"
     fi
     echo "$settings $earlier $inputs" | sha256sum | cut -d' ' -f1
 }

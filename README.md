@@ -141,8 +141,10 @@ The items listed in `signoff/pending`, and these, in order:
   run again at 40f715b on copies of r25's routed database gave r25's and r28's databases, views and
   extraction byte for byte (but the SPEF's date), since neither meets a miss that the new steps act on. The
   partition rebuilt from synthesis with the present scan stitch (c6aa36f, 12 threads) came out through
-  detailed placement exactly as r25 (359,069 instance and pin lines compared), and its stages from the tree
-  to detailed routing have not changed since r25 was built.
+  detailed placement exactly as r25 (359,069 instance and pin lines compared), and a `make signoff` begun
+  from a fresh clone at 58d08be on an empty build folder wrote r25's clock-tree database byte for byte
+  (stopped in global route). Its stages from the tree to detailed routing have not changed since r25 was
+  built.
 - The top's data transition after the ECO reaches 148.9 ps at FF in the A stepping, on the loads of the
   long-wire buffers, against a base that the flow repairs to about 100 ps: the ECO's rounds repair only what
   is over the limit.

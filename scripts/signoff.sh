@@ -14,27 +14,80 @@ source scripts/steps.sh
 part_threads=${PART_THREADS:-12}
 top_threads=${TOP_THREADS:-8}
 
-# Layout
-step layout_sib_part env FLOW_THREADS=$part_threads flow/run.sh sib_part "$part" $PART_STAGES
-step layout_sib_top env FLOW_THREADS=$top_threads PART_BUILD="$(pwd)/$part" flow/run.sh sib_top "$top" $TOP_STAGES
-step power_sources cmp "$top/power_sources.toml" signoff/sib_top_power.toml
+# Steps in lanes: a lane runs its steps in order in the background, and join_lanes waits for every lane and
+# adds its counts. Lanes side by side keep within the machine's memory (48 GB): a partition's detailed route or
+# ECO takes up to 24 GB, the top's up to 16 GB and a sign-off run about 11 GB.
+lane() {
+    local name=$1
+    shift
+    (
+        passed=0
+        failed=0
+        failures=""
+        "$@"
+        echo "$passed $failed$failures" >"$logs/lane_$name.count"
+    ) &
+}
+join_lanes() {
+    wait
+    local file lane_passed lane_failed lane_failures
+    for file in "$logs"/lane_*.count; do
+        [ -f "$file" ] || continue
+        read -r lane_passed lane_failed lane_failures <"$file"
+        passed=$((passed + lane_passed))
+        failed=$((failed + lane_failed))
+        [ -n "$lane_failures" ] && failures="$failures $lane_failures"
+        rm -f "$file"
+    done
+}
+rm -f "$logs"/lane_*.count
 
-# B stepping: the post-route ECO on a copy of each level's routed database, partitions first
 part_b=${PART_BUILD_B:-build/flow/sib_part_b}
 top_b=${TOP_BUILD_B:-build/flow/sib_top_b}
-step copy_sib_part_b sh -c "mkdir -p $part_b/stamps && cp $part/5_2_route.odb $part/5_2_route.spef $part_b/ && cp $part/stamps/detail_route.key $part_b/stamps/"
-step eco_sib_part_b env FLOW_THREADS=$part_threads SIB_STEPPING=B flow/run.sh sib_part "$part_b" eco final views
-step copy_sib_top_b sh -c "mkdir -p $top_b/stamps && cp $top/5_2_route.odb $top/5_2_route.spef $top_b/ && cp $top/stamps/detail_route.key $top_b/stamps/"
-step eco_sib_top_b env FLOW_THREADS=$top_threads SIB_STEPPING=B PART_BUILD="$(pwd)/$part_b" flow/run.sh sib_top "$top_b" eco final views
 
 # Sign-off command, which passes only with SIGNOFF PASS
 verdict() {
     signoff run "$@" -j "$threads" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PASS"
 }
-step signoff_sib_part verdict signoff/sib_part.toml -D part_views="$part"
-step signoff_sib_top verdict signoff/sib_top.toml -D part_views="$part" -D top_build="$top"
-step signoff_sib_part_eco verdict signoff/sib_part_eco.toml -D part_views="$part" -D part_views_b="$part_b"
-step signoff_sib_top_eco verdict signoff/sib_top_eco.toml -D top_build="$top" -D part_views_b="$part_b" -D top_build_b="$top_b"
+
+# Layout of the partition, which every later step reads
+step layout_sib_part env FLOW_THREADS=$part_threads flow/run.sh sib_part "$part" $PART_STAGES
+
+# The top's layout beside the partition's B-stepping ECO (the post-route ECO on a copy of its routed database),
+# then the partition's sign-off in both steppings side by side
+top_layout() {
+    step layout_sib_top env FLOW_THREADS=$top_threads PART_BUILD="$(pwd)/$part" flow/run.sh sib_top "$top" $TOP_STAGES
+    step power_sources cmp "$top/power_sources.toml" signoff/sib_top_power.toml
+}
+part_signoff_a() {
+    step signoff_sib_part verdict signoff/sib_part.toml -D part_views="$part"
+}
+part_signoff_b() {
+    step signoff_sib_part_eco verdict signoff/sib_part_eco.toml -D part_views="$part" -D part_views_b="$part_b"
+}
+part_stepping_b() {
+    step copy_sib_part_b sh -c "mkdir -p $part_b/stamps && cp $part/5_2_route.odb $part/5_2_route.spef $part_b/ && cp $part/stamps/detail_route.key $part_b/stamps/"
+    step eco_sib_part_b env FLOW_THREADS=$part_threads SIB_STEPPING=B flow/run.sh sib_part "$part_b" eco final views
+    lane part_a part_signoff_a
+    lane part_b part_signoff_b
+    wait
+}
+lane top_layout top_layout
+lane part_stepping_b part_stepping_b
+join_lanes
+
+# The top's B-stepping ECO (on the B partition's views) and its sign-off, beside the top's A-stepping sign-off
+top_stepping_b() {
+    step copy_sib_top_b sh -c "mkdir -p $top_b/stamps && cp $top/5_2_route.odb $top/5_2_route.spef $top_b/ && cp $top/stamps/detail_route.key $top_b/stamps/"
+    step eco_sib_top_b env FLOW_THREADS=$top_threads SIB_STEPPING=B PART_BUILD="$(pwd)/$part_b" flow/run.sh sib_top "$top_b" eco final views
+    step signoff_sib_top_eco verdict signoff/sib_top_eco.toml -D top_build="$top" -D part_views_b="$part_b" -D top_build_b="$top_b"
+}
+top_signoff_a() {
+    step signoff_sib_top verdict signoff/sib_top.toml -D part_views="$part" -D top_build="$top"
+}
+lane top_stepping_b top_stepping_b
+lane top_a top_signoff_a
+join_lanes
 
 # Own checks
 checks=build/checks

@@ -123,7 +123,7 @@ numpy. `make model` also needs Debian's `rumur`, which its script installs.
 | `make layout` | both levels to GDS and the views, through clock tree, routing, the post-route ECO and fill |
 | `make stepping-b` | the B stepping's post-route ECO on a copy of each level's routed A database (`SIB_STEPPING=B`) |
 | `make handoff` | both steppings, then GDS, LEF, Liberty and SPEF per corner, netlist and SDC of both levels in `build/handoff/a` and `b` |
-| `make signoff` | both steppings, `signoff run` on both levels of each, the own checks and flat timing; hours, outside CI |
+| `make signoff` | both steppings, `signoff run` on both levels of each, the own checks and flat timing; hours, outside CI. After the partition's layout its steps run in lanes side by side within the machine's memory: the top's layout beside the partition's B ECO and then the partition's two sign-offs, then the top's B ECO and its sign-off beside the top's A sign-off |
 | `make model` | the Murphi models of the register bridge and of a bank pipeline |
 | `make check-model`, `make cases` | the reference model's self-check, and the test cases it writes |
 | `make reset-x`, `make floorplan-check` | the four-state reset check and the floorplan check |
@@ -147,7 +147,10 @@ The items listed in `signoff/pending`, and these, in order:
   built.
 - The top's data transition after the ECO reaches 148.9 ps at FF in the A stepping, on the loads of the
   long-wire buffers, against a base that the flow repairs to about 100 ps: the ECO's rounds repair only what
-  is over the limit.
+  is over the limit. Counted in a flow session on each final database and its extraction (slow and fast
+  scenes), the r31 top has 15 data pins over 130 ps, 127 over 110 and 424 over 100; the r25 partition none
+  over 130, 14 over 120, 183 over 110 and 2,507 over 100. The repair before routing aims at 100 ps on
+  placement and global-route estimates, and the routed wires take a share of the pins over it.
 - The ECO's detailed route on a routed block read back from its database: the router marked the clock root
   nets' double spacing to rails across the whole top and could not clear it; with that rule taken off them
   for the ECO's route, the top's 19 new nets routed to 0 markers in 4 passes, and the partition's 81 (B

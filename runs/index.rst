@@ -371,6 +371,16 @@ count. Area is standard-cell area at the stage reached.
      - 0
      - 0 (rule deck)
      - 5,986
+   * - r33
+     - make signoff from a fresh clone on an empty build folder (58d08be, ca21b2d, 8188ff3)
+     - sib_part
+     - sign-off of both steppings (SIGNOFF PASS), databases equal to r25's and r28's
+     - +2.2
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 (rule deck)
+     - 7,936
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).

@@ -1,0 +1,101 @@
+r33: make signoff from a fresh clone on an empty build folder
+==============================================================
+
+``make signoff THREADS=6`` (partition stages on 12 threads, the top's on 8)
+from a fresh clone of main whose ``build`` is an empty cache folder. A working
+session cannot keep a run alive for all of its stages, so the run was started
+again from a fresh clone at each session, and every stage that had finished
+kept its key and was read up to date:
+
+* from 58d08be: synthesis through the clock tree of the partition (its
+  global route was cut off by the end of the session);
+* from ca21b2d: the partition's global and detailed route;
+* from 8188ff3 (clone beside the specification's lock, so that sign-off's
+  ``lock`` check compares it): everything after. Between these commits only
+  ``scripts/signoff.sh`` (the lanes, 6791423) and documents changed, and
+  neither enters a stage's key.
+
+Wall time by stage
+------------------
+
+Partition (12 threads; the times of the stages before the global route are
+from the stage files' dates, since the first start's step log was written
+over):
+
+==================  ===========
+stage               wall time
+==================  ===========
+synth               167 s
+scan to pdn         32 s
+global_place        503 s
+detail_place        151 s
+check               52 s
+abstract (3 views)  38 s
+cts                 1,665 s
+global_route        5,879 s
+detail_route        6,883 s
+eco                 389 s
+final               161 s
+views (3 corners)   129 s
+==================  ===========
+
+The partition's stages add up to about 4.4 hours, 3.5 of them in global and
+detailed route.
+
+After the partition, in lanes side by side:
+
+=====================================  ===========
+step                                   wall time
+=====================================  ===========
+partition B ECO, fill and views        1,525 s
+partition sign-off, A stepping         2,251 s (beside the B stepping's)
+partition sign-off, B stepping         2,286 s
+top: synth                             97 s
+top: scan to pdn                       39 s
+top: global_place                      454 s
+top: detail_place, check               138 s
+top: cts                               177 s
+top: global_route                      2,433 s (beside the partition's
+                                       ECO and sign-offs; r27's took
+                                       1,544 s)
+=====================================  ===========
+
+Against the databases signed off before
+---------------------------------------
+
+Compared byte for byte with the builds of the earlier runs (``cmp``):
+
+* partition: ``5_1_global_route.odb``, ``5_2_route.odb``, ``5_3_eco.odb``,
+  ``6_final.odb``, the final netlist, the LEF and the three Liberty views are
+  r25's; the SPEF differs only in its date line, and the GDS differs only in
+  its structures' dates (KLayout's layout comparison finds the two equal);
+* partition B stepping: ``6_final.odb``, the netlist, the LEF and the three
+  Liberty views are r28's;
+* top: ``2_1_scan.odb``, ``3_2_detail_place.odb``, ``4_1_cts.odb`` and
+  ``5_1_global_route.odb`` are r27's.
+
+Sign-off
+--------
+
+Both partition sign-offs compared the lock and end with SIGNOFF PASS
+(``runs/r33/sib_part_signoff.txt``, ``runs/r33/sib_part_eco_signoff.txt``):
+
+========================  ===========================  ===========================
+figure at sign-off        A stepping                   B stepping
+========================  ===========================  ===========================
+verdict                   SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks
+setup, func, SS / TT /    +2.2 / +196.2 / +249.8 ps    +1.8 / +196.5 / +245.0 ps
+FF
+hold, func, SS / TT / FF  +30.0 / +21.1 / +8.5 ps      +25.0 / +16.1 / +4.2 ps
+                          (5 ps uncertainty)           (10 ps uncertainty)
+setup, shift, SS / TT /   +1,504.7 / +2,318.5 /        +1,506.2 / +2,318.4 /
+FF                        +2,770.5 ps                  +2,771.5 ps
+hold, shift, SS / TT /    +30.0 / +20.6 / +8.5 ps      +25.0 / +15.6 / +4.2 ps
+FF
+IR drop                   0.35%                        0.35%
+power on the workload     45.9 mW                      45.9 mW
+cells moved               (none frozen)                0%
+========================  ===========================  ===========================
+
+The ``record`` check found every recorded figure within its bound of
+``runs/signoff.csv`` in both runs.

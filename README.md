@@ -61,7 +61,7 @@ typical view only, so every figure through them is an estimate.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
-| Core clock, sib_part | 0.952 ns, no negative slack | +2.2 ps at SS, +196.2 ps at TT, +249.8 ps at FF (sign-off after the ECO, SIGNOFF PASS); B stepping +1.8 / +196.5 / +251.1 ps (SIGNOFF PASS) | r25, 998ba46; r28, d16cda7 | met in both steppings |
+| Core clock, sib_part | 0.952 ns, no negative slack | +2.2 ps at SS, +196.2 ps at TT, +249.8 ps at FF (sign-off after the ECO, SIGNOFF PASS); B stepping +1.8 / +196.5 / +245.0 ps (SIGNOFF PASS) | r25, 998ba46; r28, d16cda7 | met in both steppings |
 | Core clock, sib_top | 0.952 ns, no negative slack | +7.0 ps at SS, +140.6 ps at TT, +200.0 ps at FF on the r25 partition (sign-off after the ECO, SIGNOFF PASS); B stepping +5.4 / +138.0 / +198.1 ps (SIGNOFF PASS) | r31, 4382c65; r32, 40f715b | met in both steppings |
 | Hold at SS and FF | no negative slack, 5 ps uncertainty (10 ps in the B stepping) | sib_part +8.5 ps at FF, +21.1 ps at TT, +30.0 ps at SS (sign-off, r25; shift +20.6 ps at TT); B stepping +4.2 / +16.1 / +25.0 ps with 10 ps (r28); sib_top +3.8 ps at FF, +21.5 ps at TT, +35.8 ps at SS in both modes (sign-off, r31); B stepping +3.0 / +16.4 / +30.9 ps at FF / TT / SS with 10 ps (r32) | r25; r28; r31; r32 | met in both steppings |
 | Shift mode | 10 ns | sib_top setup +274.1 ps at SS (reset recovery), hold +3.8 ps at FF (sign-off, r31); sib_part setup +1,505 ps at SS, hold +8.5 ps at FF (sign-off, r25) | r31; r25 | met |

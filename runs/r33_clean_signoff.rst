@@ -58,6 +58,10 @@ top: cts                               177 s
 top: global_route                      2,433 s (beside the partition's
                                        ECO and sign-offs; r27's took
                                        1,544 s)
+top: detail_route                      2,327 s
+top: eco                               1,438 s (one round)
+top: final                             140 s
+top: views (3 corners)                 116 s
 =====================================  ===========
 
 Against the databases signed off before
@@ -71,8 +75,12 @@ Compared byte for byte with the builds of the earlier runs (``cmp``):
   its structures' dates (KLayout's layout comparison finds the two equal);
 * partition B stepping: ``6_final.odb``, the netlist, the LEF and the three
   Liberty views are r28's;
-* top: ``2_1_scan.odb``, ``3_2_detail_place.odb``, ``4_1_cts.odb`` and
-  ``5_1_global_route.odb`` are r27's.
+* top: ``2_1_scan.odb``, ``3_2_detail_place.odb``, ``4_1_cts.odb``,
+  ``5_1_global_route.odb`` and ``5_2_route.odb`` are r27's, and
+  ``5_3_eco.odb``, ``6_final.odb``, the final netlist, the LEF and the three
+  Liberty views are r31's; the SPEF differs from r31's only in its date line.
+  The ECO's one round added 24 cells and swapped 24 in threshold voltage, and
+  its 34 nets routed to 0 router markers, as in r31.
 
 Sign-off
 --------
@@ -99,3 +107,12 @@ cells moved               (none frozen)                0%
 
 The ``record`` check found every recorded figure within its bound of
 ``runs/signoff.csv`` in both runs.
+
+Not yet run
+-----------
+
+The top's B-stepping ECO and its sign-off, the top's A-stepping sign-off (both
+started beside each other at 07:51), the own checks and flat timing were cut
+off by the end of the session. A later ``make signoff`` from a fresh clone on
+the same folder reads every stage above up to date by its key and starts from
+them.

@@ -13,7 +13,10 @@ database): front end and delay-line macros west, the four partitions in one row,
 reciprocal tables east. The routed partition is in `runs/sib_part_routed.png` (r25, its final database).*
 
 **Status: both levels are signed off in both steppings on the present partition and flow, each from the
-flow's stages run one by one; `make signoff` has not yet run end to end.** Both levels are routed on the outline of the freeze
+flow's stages run one by one. `make signoff` from a fresh clone on an empty build folder (r33) has rebuilt
+both levels' A stepping and the partition's B stepping equal to the signed-off databases and passed the
+partition's sign-off in both steppings; the top's B ECO, the top's two sign-offs and the own checks have not
+yet run in it.** Both levels are routed on the outline of the freeze
 (partition 94.176 x 211.680 um, top 482.112 x 235.680 um, 2.05 to 1).
 
 - The partition, built again with its long clock tree nets split by copies of their drivers (r25), ends
@@ -37,8 +40,8 @@ flow's stages run one by one; `make signoff` has not yet run end to end.** Both 
   recorded): setup +5.4 ps at SS, hold +3.0 ps at FF with 10 ps of hold uncertainty, worst data transition
   107.8 ps against 110, no cell moved. Flat timing of the B stepping meets every mode and corner.
 
-No level's sign-off came from one `make signoff` run: each came from the flow's stages run one by one. Every
-open item is in `signoff/pending` and below.
+The partition's two sign-offs also came from `make signoff` (r33, `runs/r33_clean_signoff.rst`); the top's
+came from the flow's stages run one by one. Every open item is in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -134,17 +137,13 @@ Results live under `build/`, which may be a link to a cache folder. CI starts fr
 
 The items listed in `signoff/pending`, and these, in order:
 
-- The top's A result (r31) comes from r27's routed database through the present ECO; the top's stages up to
-  detailed routing are r27's, built at e1b0fe7, and have not changed since. The top's ECO run again at
-  40f715b gave r31's databases, views and extraction byte for byte.
-- The partition's signed-off databases (r25, r28) were built before the last ECO changes. Its A and B ECOs
-  run again at 40f715b on copies of r25's routed database gave r25's and r28's databases, views and
-  extraction byte for byte (but the SPEF's date), since neither meets a miss that the new steps act on. The
-  partition rebuilt from synthesis with the present scan stitch (c6aa36f, 12 threads) came out through
-  detailed placement exactly as r25 (359,069 instance and pin lines compared), and a `make signoff` begun
-  from a fresh clone at 58d08be on an empty build folder wrote r25's clock-tree database byte for byte
-  (stopped in global route). Its stages from the tree to detailed routing have not changed since r25 was
-  built.
+- `make signoff` from a fresh clone on an empty build folder (r33) ran across sessions, each stage kept by
+  its key: the partition's stages alone take about 4.4 hours (global route 98 minutes, detailed route 115),
+  more than a session keeps a run alive. It rebuilt the partition through views equal to r25 byte for byte
+  (the GDS and SPEF but their dates), the partition's B ECO equal to r28, and the top through fill and views
+  equal to r31 (its stages to detailed routing equal to r27's); the partition's sign-offs in both steppings
+  ended with SIGNOFF PASS inside it. The top's B ECO, the top's two sign-offs, the own checks and flat timing
+  were cut off by the end of the session and have yet to run in it.
 - The top's data transition after the ECO reaches 148.9 ps at FF in the A stepping, on the loads of the
   long-wire buffers, against a base that the flow repairs to about 100 ps: the ECO's rounds repair only what
   is over the limit. Counted in a flow session on each final database and its extraction (slow and fast
@@ -156,9 +155,8 @@ The items listed in `signoff/pending`, and these, in order:
   for the ECO's route, the top's 19 new nets routed to 0 markers in 4 passes, and the partition's 81 (B
   stepping) in 5, from 1,417 markers after the first. The ECO runs a bounded number of passes, and sign-off's
   `drc` and `lvs` judge the result.
-- The partition's global-route stage takes 91 minutes with hold repaired to 20 ps (r20), and its detailed
-  route 112 minutes on 12 threads.
-- `make signoff` has its steps, but has not been run end to end from a clean checkout.
+- The partition's global-route stage takes 91 to 98 minutes with hold repaired to 20 ps (r20, r33), and its
+  detailed route 112 to 115 minutes on 12 threads.
 - At a release sign-off counts only the system testbench for the partition's mutants: 25 of 30 with the
   `test=queue` run (26 needed; 23 before it). The five it misses are not reached from the top's ports (the
   plan's Verification section gives each), and the partition bench catches three of them.

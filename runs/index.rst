@@ -372,7 +372,7 @@ count. Area is standard-cell area at the stage reached.
      - 0 (rule deck)
      - 5,986
    * - r33
-     - make signoff from a fresh clone on an empty build folder (58d08be, ca21b2d, 8188ff3)
+     - make signoff from a fresh clone on an empty build folder (58d08be, ca21b2d, 8188ff3, e0df214)
      - sib_part
      - sign-off of both steppings (SIGNOFF PASS), databases equal to r25's and r28's
      - +2.2
@@ -381,6 +381,16 @@ count. Area is standard-cell area at the stage reached.
      - 0
      - 0 (rule deck)
      - 7,936
+   * - r33
+     - the same run, to its end at e0df214: 47 steps passed, 0 failed
+     - sib_top
+     - sign-off of both steppings (SIGNOFF PASS), databases equal to r31's and r32's; own checks and flat timing passed
+     - +7.0 (A), +5.4 (B)
+     - 0
+     - +3.8 (A), +3.0 (B, 10 ps uncertainty)
+     - 0
+     - 0 (rule deck)
+     - 5,975
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).

@@ -41,7 +41,7 @@ pass (``runs/r28/sib_part_b_own_checks.txt``).
 ========================  ==========================  ==========================
 figure at sign-off        A stepping (r25)            B stepping (r28)
 ========================  ==========================  ==========================
-setup, func, SS / TT /    +2.2 / +196.2 / +249.8 ps   +1.8 / +196.5 / +245.0 ps
+setup, func, SS / TT /    +2.2 / +196.2 / +249.8 ps   +1.8 / +196.5 / +251.1 ps
 FF
 hold, func, SS / TT / FF  +30.0 / +21.1 / +8.5 ps     +25.0 / +16.1 / +4.2 ps
                           (5 ps uncertainty)          (10 ps uncertainty)

@@ -11,7 +11,10 @@ kept its key and was read up to date:
   global route was cut off by the end of the session);
 * from ca21b2d: the partition's global and detailed route;
 * from 8188ff3 (clone beside the specification's lock, so that sign-off's
-  ``lock`` check compares it): everything after. Between these commits only
+  ``lock`` check compares it): the partition's ECO through views, its B
+  stepping, both its sign-offs and the top's layout through views;
+* from e0df214 (clone beside the lock): every layout stage above read up to
+  date, then all steps after them, to the end. Between these commits only
   ``scripts/signoff.sh`` (the lanes, 6791423) and documents changed, and
   neither enters a stage's key.
 
@@ -92,7 +95,7 @@ Both partition sign-offs compared the lock and end with SIGNOFF PASS
 figure at sign-off        A stepping                   B stepping
 ========================  ===========================  ===========================
 verdict                   SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks
-setup, func, SS / TT /    +2.2 / +196.2 / +249.8 ps    +1.8 / +196.5 / +245.0 ps
+setup, func, SS / TT /    +2.2 / +196.2 / +249.8 ps    +1.8 / +196.5 / +251.1 ps
 FF
 hold, func, SS / TT / FF  +30.0 / +21.1 / +8.5 ps      +25.0 / +16.1 / +4.2 ps
                           (5 ps uncertainty)           (10 ps uncertainty)
@@ -108,11 +111,64 @@ cells moved               (none frozen)                0%
 The ``record`` check found every recorded figure within its bound of
 ``runs/signoff.csv`` in both runs.
 
-Not yet run
------------
+The last start, to the end
+--------------------------
 
-The top's B-stepping ECO and its sign-off, the top's A-stepping sign-off (both
-started beside each other at 07:51), the own checks and flat timing were cut
-off by the end of the session. A later ``make signoff`` from a fresh clone on
-the same folder reads every stage above up to date by its key and starts from
-them.
+From a fresh clone at e0df214 beside the lock, ``make signoff THREADS=6`` ran
+from 08:23:56 to 12:35:45 (4 h 12 min) and ended ``47 passed, 0 failed``
+(``runs/r33/make_signoff_steps.txt``). The layout steps read up to date in 1 to
+4 s each. Then, in lanes:
+
+=====================================  ===========
+step                                   wall time
+=====================================  ===========
+partition sign-off, A stepping         2,715 s (beside the B stepping's)
+partition sign-off, B stepping         2,776 s
+top: B ECO, fill and views             2,831 s (two rounds)
+top sign-off, A stepping               3,837 s (beside the B ECO)
+top sign-off, B stepping               4,210 s
+own checks and flat timing             the rest (12 flat runs of
+                                       208 to 332 s, two at a time)
+=====================================  ===========
+
+The top's B ECO database (``5_3_eco.odb``), final database, netlist, LEF and
+three Liberty views are r32's byte for byte (``cmp``). Every sign-off compared
+the lock and its ``record`` check found each figure within its bound:
+
+==========================  ==========================  ==========================
+figure at sign-off          sib_top (A)                 sib_top_eco (B)
+==========================  ==========================  ==========================
+verdict                     SIGNOFF PASS, 30 checks     SIGNOFF PASS, 31 checks
+setup, func, SS / TT / FF   +7.0 / +140.6 / +200.0 ps   +5.4 / +138.0 / +198.1 ps
+hold, func, SS / TT / FF    +35.8 / +21.5 / +3.8 ps     +30.9 / +16.4 / +3.0 ps
+                            (5 ps uncertainty)          (10 ps uncertainty)
+recovery, SS                +274.1 ps                   +273.9 ps
+IR drop VDD / VSS           1.75% / 1.93%               1.75% / 1.93%
+power on the workload       238.1 mW                    238.7 mW
+worst data transition       148.9 ps at FF (limit 150)  107.8 ps at SS (limit 110)
+==========================  ==========================  ==========================
+
+The partition's sign-offs gave the figures of the table above again. The top's
+``levels`` check, N/A in the r31 run on its own, passes here with the
+partition's sign-off beside it, so the top counts 30 checks (31 in the B
+stepping with ``frozen``). Verdicts and figures are in
+``runs/r33/sib_top_signoff.txt`` and ``runs/r33/sib_top_eco_signoff.txt``.
+
+The own checks and flat timing (``runs/r33/own_checks.txt``) all passed:
+
+* flat timing, A stepping (r31 top, r25 partitions): func setup +2.3 / +140.6
+  / +200.0 ps and hold +30.0 / +21.1 / +3.8 ps at SS / TT / FF; shift setup
+  +274.1 / +444.6 / +540.4 ps, hold +30.0 / +21.1 / +3.8 ps;
+* flat timing, B stepping (r32 top, r28 partitions): func setup +1.8 / +138.0
+  / +198.1 ps and hold +25.0 / +16.1 / +3.0 ps; shift setup +273.9 / +444.1 /
+  +540.2 ps, hold +25.0 / +16.1 / +3.0 ps;
+* utilization 64.2% on the partition's layout, 52.0% on its scan netlist, 27.3%
+  on the top's; hold buffers 5.24% of cell area (partition), 5.70% (top);
+  SLVT 4.39% (partition), 1.37% (top), 3.94% over all levels; worst clock
+  transition 63.0 ps (partition) and 79.4 ps (top) against 150 ps; scan shift
+  through every chain of both levels in both steppings; macros unmoved by
+  both B ECOs.
+
+A correction: the B stepping's setup at FF is +251.1 ps (0.25105 ns in r28's
+report and in this run's); an earlier edit of this record and of r28's gave
++245.0 ps by a misreading.

@@ -18,7 +18,7 @@ ECO_STAGES = eco final views
 
 export FLOW_THREADS = $(THREADS)
 
-.PHONY: all place part top layout eco stepping-b handoff model check-model cases reset-x floorplan-check early bench signoff picture ci
+.PHONY: all place part top layout eco stepping-b handoff handoff-check release part0-workload model check-model cases reset-x floorplan-check early bench signoff picture ci
 
 all: place
 
@@ -28,6 +28,10 @@ check-model:
 
 cases:
 	python3 model/gen_cases.py
+
+# Partition 0's inputs in the system workload run, for the partition bench's workload run
+part0-workload:
+	THREADS=$(THREADS) bash tests/replay/gen_part0_workload.sh
 
 model:
 	MODEL_THREADS=$(THREADS) bash model/murphi/run.sh
@@ -64,6 +68,8 @@ stepping-b: layout
 
 # Hand-off views of both levels and both steppings: GDS, LEF, Liberty and SPEF per corner, netlist and SDC
 # The kit has one set of extraction rules, so the three corners' SPEF files hold the same extraction.
+# The SDC files stand alone: one a level and mode, written by scripts/handoff_sdc.sh from a timing session
+# of the hand-off's own views that has read flow/sdc with the mode and stepping set.
 handoff: layout stepping-b
 	for stepping in a b; do \
 	    for level in sib_part sib_top; do \
@@ -76,9 +82,13 @@ handoff: layout stepping-b
 	        cp $$build/6_final.v $$out/$$level.v; \
 	        for corner in slow typical fast; do cp $$build/6_final.spef $$out/$${level}_$$corner.spef; done; \
 	        cp $$build/$$level.lef $$build/$${level}_slow.lib $$build/$${level}_typical.lib $$build/$${level}_fast.lib $$out/; \
-	        cp flow/sdc/$$level.sdc $$out/; \
 	    done; \
 	done
+	HANDOFF_JOBS=$(THREADS) bash scripts/handoff_sdc.sh write $(HANDOFF)
+
+# The hand-off's SDC files read back at SS and FF against the sign-off's figures (after make signoff)
+handoff-check:
+	HANDOFF_JOBS=$(THREADS) bash scripts/handoff_sdc.sh check $(HANDOFF)
 
 picture: place
 	FLOW_THREADS=$(PART_THREADS) flow/run.sh sib_part $(PART_BUILD) picture
@@ -105,6 +115,11 @@ early: place
 signoff:
 	PART_STAGES="$(PART_STAGES)" TOP_STAGES="$(TOP_STAGES)" PART_BUILD=$(PART_BUILD) TOP_BUILD=$(TOP_BUILD) \
 	    THREADS=$(THREADS) PART_THREADS=$(PART_THREADS) TOP_THREADS=$(TOP_THREADS) bash scripts/signoff.sh
+
+# Release bars: signoff run --release on both levels in both steppings, on the databases that make signoff built
+RELEASE_OUT ?= build/release
+release:
+	bash scripts/release.sh $(RELEASE_OUT) $(THREADS)
 
 # Continuous integration
 ci:

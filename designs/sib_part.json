@@ -7,15 +7,13 @@
   ],
   "reset": {"port": "rst_core", "active": "high", "sync": true},
   "bench": {
-    "top": "sib_tb",
-    "files": ["rtl/common/sib_sync.sv", "rtl/common/sib_reset_sync.sv", "rtl/common/sib_delay_ram.sv",
-              "rtl/common/sib_recip_ram.sv", "rtl/top/*.sv", "tb/sib_tb.sv"],
+    "top": "sib_part_tb",
+    "files": ["tb/sib_part_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "instance": "dut.u_part0",
-    "plusargs": ["+test=workload", "+test=map", "+test=delay", "+test=dwell", "+test=saturate", "+test=regs",
-                 "+test=readout", "+test=queue", "+test=reset_core", "+test=reset_cfg", "+test=reset_both"]
+    "plusargs": ["+test=workload", "+test=basic", "+test=merge", "+test=full", "+test=saturate", "+test=youngest",
+                 "+test=readout", "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/sib_model.py",

@@ -18,12 +18,12 @@ fixed in the plan or the RTL, or is stated in the
 specification, and the last column names the
 test or run that covers it. Test names are testbench runs (``test=...``),
 Murphi models (``bridge``, ``bank``), simulations and sign-off or layout
-checks. The testbench runs, the models, the placement checks, the scan shift
-simulation, the clock-tree stage's hold measurement and a first whole
-sign-off run of each level have run. The IR drop check has not produced a
-figure yet and hold after routing still fails, so R12 and part of R13 are
-not yet covered. The crossings check has no entries yet at the top, where the
-bridge is, so S2 is not yet covered by sign-off.
+checks. Every test and run named here has run. The sign-off runs of both
+levels in both steppings (r25, r28, r31 and r32, each repeated by
+``make signoff`` from a fresh clone in r33 with equal databases, and by the
+release runs in r34) ended with SIGNOFF PASS: their ``ir`` check covers R12,
+their hold check at FF after routing covers R13, and the top's ``crossings``
+check, with its entries for the bridge and the reset crossings, covers S2.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,9 @@ bridge is, so S2 is not yet covered by sign-off.
      - moderate
      - 0.5% for a partition and 2.5% for the top, with each bump a pad-sized
        group of feed points.
-     - ``signoff run`` ir check at both levels
+     - ``signoff run`` ir check at both levels: partition 0.35% VDD and
+       0.31% VSS (r25, and after the B stepping's ECO, r28), top 1.75% VDD
+       and 1.93% VSS (r31, r32), again in r33 and r34
    * - R13
      - A 50 ps macro clock offset sized at SS is about 27 ps at FF. With the
        B stepping's 10 ps uncertainty that leaves about 1 ps of hold on the
@@ -150,8 +152,11 @@ bridge is, so S2 is not yet covered by sign-off.
        lengthens it while the hold slack at the macro inputs at FF, with no
        hold buffer, is above 35 ps, and fails below 15 ps (31.4 ps in r10),
        so hold passes there with the B stepping's 10 ps uncertainty.
-     - clock-tree stage measurement (r10), hold at FF at both levels after
-       routing (not yet run), hold-buffer area script
+     - clock-tree stage measurement (r10); hold at FF after routing in the
+       sign-off's slack check, macro inputs included: partition +8.5 ps with
+       5 ps of uncertainty (r25) and +4.2 ps with the B stepping's 10 ps
+       (r28), top +3.8 ps (r31) and +3.0 ps with 10 ps (r32), again in r33
+       and r34; hold-buffer area script (5.24% partition, 5.70% top)
    * - S1
      - With partition = x[3:2] xor y[6:5], the last word of row 63 and the
        first of row 64 (and again rows 127 and 0) fall in one bank of one
@@ -172,8 +177,8 @@ bridge is, so S2 is not yet covered by sign-off.
      - The other domain's reset enters through a plain two-flop
        synchronizer.
      - ``bridge``, ``test=reset_cfg``, ``test=reset_core``; the crossings
-       check of sign-off at the top, which fails until its entries are
-       listed (r13)
+       check of sign-off at the top, with the synchronizer, qualified and
+       reset entries listed, passing in both steppings (r31, r32, r33, r34)
    * - S3
      - After a core reset the cfg side could not tell an access that the core
        had completed from one still waiting, so it could lose or repeat it.

@@ -100,6 +100,100 @@ registers, so that a channel register and its wire fit between two
 partitions or between a partition and the top's logic. In shift mode each
 side has 5.5 ns of the 10 ns period.
 
+Clock insertion delay
+---------------------
+
+The clock trees are built and balanced in the block; the chip's tree drives
+each ``clk_core`` and ``clk_cfg`` pin of ``sib_top``. The delays below are
+from the sign-off of the routed databases with extracted parasitics (r31 and
+r25 for the A stepping, r32 and r28 for the B stepping; the B stepping's
+figures differ by under 0.3 ps).
+
+``sib_part``'s clock pin, as its Liberty views give it (rising edge,
+``min_clock_tree_path`` and ``max_clock_tree_path``):
+
+=======  ======================  =====================  ===================
+Corner   Shortest path to a      Longest path to a      Mean arrival at the
+         register or macro       register or macro      partition's
+                                                        registers
+=======  ======================  =====================  ===================
+SS       225.6 ps                359.8 ps               335.8 ps
+TT       171.5 ps                280.0 ps               257.9 ps
+FF       141.3 ps                235.7 ps               214.1 ps
+=======  ======================  =====================  ===================
+
+``sib_top``, from its clock ports to its own registers (mean arrival, as
+sign-off measures the budgets' reference; skew over all of them 79.9 ps at
+SS):
+
+=======  ===================  ===================
+Corner   ``clk_core``         ``clk_cfg``
+=======  ===================  ===================
+SS       576.3 ps             90.1 ps
+TT       439.8 ps             67.9 ps
+FF       362.3 ps             55.4 ps
+=======  ===================  ===================
+
+The top's tree balances each partition's clock pin against its own
+registers with the insertion delay that the partition's views give. Flat
+timing of the top with its four partitions, from both levels' sign-off
+netlists and extractions, meets every mode and corner with no endpoint left
+untimed (r31 and r32, again in r33).
+
+Power and IR drop
+-----------------
+
+The block's rail budget of 3% of VDD is shared: 0.5% inside a partition and
+2.5% in the top's grid from the bumps to the partitions' pins, with the rest
+left to the chip. Static drops at sign-off, on the workload's average
+current at TT, with the top fed from bumps on the 45 um grid:
+
+==========  =============  =============  ===============================
+Level       VDD drop       VSS drop       Power on the workload (TT)
+==========  =============  =============  ===============================
+sib_part    0.35% (limit   0.31%          45.9 mW, 35.9 mW of it in the
+            0.5%)                         four bank macros
+sib_top     1.75% (limit   1.93%          238.1 mW (A), 238.7 mW (B),
+            2.5%)                         the partitions and SRAMs
+                                          included
+==========  =============  =============  ===============================
+
+The partition's power was measured on the system workload's activity at
+partition 0 (r25); the release run measures it from the partition bench's
+replay of the same inputs (r34). The SRAM macros' power comes from their
+typical-only views, so the power figures are estimates.
+
+Figures that rest on typical-only SRAM views
+--------------------------------------------
+
+The three SRAM macros (``fakeram_256x128``, ``fakeregfile_128x64``,
+``fakeram7_256x32``) have a typical timing and power view only. Sign-off
+times them at every corner on that view with a 10% early and late derate.
+Every timing figure on a path through a macro is therefore an estimate:
+the top's worst setup at SS (+7.0 ps, A; +5.4 ps, B) starts at a
+reciprocal table's read data, the partition's macro input hold at FF, and the power of
+both levels (the macros draw three quarters of it).
+
+B stepping
+----------
+
+The B stepping takes the low-voltage aging guidance: the hold uncertainty
+rises from 5 to 10 ps and the data transition limit falls from 150 to
+110 ps (both in ``flow/sdc`` and the stand-alone SDC files of the B
+stepping). It is a post-route ECO on a copy of each level's routed A
+database, with the clock tree, ports, pins, outline and macros frozen:
+
+==========  ===========  =============  ===========  ==============
+Level       Cells added  Cells resized  Cells moved  Nets rerouted
+==========  ===========  =============  ===========  ==============
+sib_part    56           91             0 (0%)       603
+sib_top     99           63             0 (0%)       244
+==========  ===========  =============  ===========  ==============
+
+The added cells are repeaters on data nets for transition and hold; the
+resized ones are threshold-voltage swaps. No standard cell moved (limit 4%).
+Figures are from the sign-off of the B databases (r28, r32).
+
 Partition views
 ---------------
 
@@ -118,35 +212,68 @@ registers.
 Hand-off
 --------
 
+``make handoff`` collects the views of both levels and both steppings in
+``build/handoff/a`` and ``build/handoff/b`` (none of them is committed):
+
 ============  =======================================================
 View          Contents
 ============  =======================================================
-GDS           ``sib_top`` with the partitions, for the A stepping
-              (base) and the B stepping (after the hold and slew ECO)
-LEF           abstracts of ``sib_top`` and ``sib_part``
+GDS           ``sib_top.gds`` with the partitions, and
+              ``sib_part.gds``
+LEF           abstracts ``sib_top.lef`` and ``sib_part.lef``
 Liberty       ``sib_top`` and ``sib_part`` at the slow, typical and
               fast corners
-netlist       Verilog of both levels after layout, scan stitched
-SPEF          both levels, one file for every corner, since the kit
-              has one set of extraction rules
-SDC           ``sib_top`` constraints for the ``func`` and ``shift``
-              modes
-run records   one record of each run that decided something
+netlist       Verilog of both levels after layout, scan stitched,
+              with the physical-only cells (fill, taps, decaps)
+SPEF          both levels, one file for every corner, each a copy of
+              the one extraction, since the kit has one set of rules
+SDC           ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc`` for each
+              level: stand-alone constraints in ps and fF
 ============  =======================================================
 
-``make handoff`` builds every level to GDS from a clean checkout and
-collects the views of both levels in ``build/handoff``, with the SDC of each
-level.
+The SDC files stand alone. Each was written with ``write_sdc`` from a timing
+session of the hand-off's own netlist, extraction and Liberty (slow and fast
+corners loaded), after reading the level's constraints with the mode and
+stepping set (``scripts/handoff_sdc.sh``). The constraints in ``flow/sdc``
+take the mode and stepping from the environment and count the port budgets
+from the register whose clock arrival lies nearest the mean; in the written
+files that is the clock pin of one named register, given as
+``-reference_pin``, and every value is a number. Three session settings are
+not part of an SDC and are needed to time as sign-off does: on-chip
+variation analysis, recovery and removal checks, and clock gating checks.
+For the shift mode, the kit's clock gate Liberty gives the rising clock edge
+on an arc with the condition ``(ENA) + (!ENA * SE)``, which OpenSTA disables
+once ``test_mode`` is held at 1, so that every gated register loses its
+clock; sign-off and the read-back remove that condition in a copy of the
+sequential library.
 
-What is not signed off
-----------------------
+Rebuilding
+----------
 
-The block is not signed off. Both levels have a GDS and a first whole
-sign-off run, and both fail it. The partition misses setup by 88 ps at SS and
-hold by 16 ps at FF, and the top misses by several hundred picoseconds
-because its clock tree spreads its registers over 311 ps. Power and IR drop
-have not been measured, the post-route ECO is not part of the build yet, and
-the B-stepping ECO has not started. The run records give the figures and the
-sign-off configuration lists every open item. Timing through the SRAM macros
-rests on their typical-only models, so every figure through them is an
-estimate.
+From a clean checkout, with the tools the README lists:
+
+============================  ==============================================
+Command                       What it builds
+============================  ==============================================
+``make layout``               both levels of the A stepping to GDS and views
+``make stepping-b``           the B stepping's ECO of both levels on copies
+                              of the routed A databases
+``make handoff``              both steppings, then the hand-off views and
+                              the stand-alone SDC files
+``make signoff``              both steppings, ``signoff run`` on both levels
+                              of each, the own checks and flat timing
+``make release``              ``signoff run --release`` on the four
+                              configurations
+``make handoff-check``        the SDC files read back at SS and FF against
+                              the sign-off's worst setup and hold
+============================  ==============================================
+
+Each stage is skipped while its inputs' content is unchanged, and the thread
+counts are pinned, so a rebuild repeats the databases byte for byte (r33
+compared them with ``cmp``). On an empty build folder the partition's stages
+take about 4.4 hours (global and detailed route 3.5 of them), the top's about
+2.6 hours beside the partition's B stepping and sign-offs, and ``make
+signoff`` with both steppings' sign-offs, own checks and flat timing about 9 to
+10 hours in all (r33, estimated from its stage times, since it ran across
+several starts). The release bars add about 1.2 hours.
+

@@ -54,9 +54,10 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout flow"
 
-# Partition bench that drives the slot bus and read requests directly
+# The system testbench, with the partition at dut.u_part0 among the whole top's RTL
 [[extra_bench]]
-top = "sib_part_tb"
-files = ["tb/sib_part_tb.sv"]
-plusargs = ["+test=basic", "+test=merge", "+test=full", "+test=saturate", "+test=youngest", "+test=readout",
-            "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]
+top = "sib_tb"
+files = ["rtl/common/sib_sync.sv", "rtl/common/sib_reset_sync.sv", "rtl/common/sib_delay_ram.sv",
+         "rtl/common/sib_recip_ram.sv", "rtl/top/*.sv", "tb/sib_tb.sv"]
+plusargs = ["+test=workload", "+test=map", "+test=delay", "+test=dwell", "+test=saturate", "+test=regs",
+            "+test=readout", "+test=queue", "+test=reset_core", "+test=reset_cfg", "+test=reset_both"]

@@ -1012,13 +1012,60 @@ module sib_part_tb;
     drain_and_read_all();
   endtask
 
+  // Partition 0's inputs in the system testbench's workload run, one word a cycle from its first cycle with
+  // ready high (tests/cases/part0_workload.hex, written by tests/replay/gen_part0_workload.sh). Word 0 holds
+  // the number of cycles; each later word holds the slot bus in bits 156:13 and the read request in 12:0.
+  localparam int REPLAY_MAX = 65536;
+  localparam int REPLAY_MIN = 50000;
+  logic [159:0] replay_words [REPLAY_MAX + 1];
+
+  // The replayed traffic checked against the reference cycle by cycle, then every word read out. The
+  // workload drops no dwell and saturates no pixel.
+  task automatic test_workload();
+    int cycles;
+    longint own_slots;
+    $readmemh("tests/cases/part0_workload.hex", replay_words);
+    cycles = int'(replay_words[0]);
+    if (cycles < REPLAY_MIN || cycles > REPLAY_MAX) begin
+      stop_run($sformatf("tests/cases/part0_workload.hex gives %0d cycles, expected %0d to %0d", cycles, REPLAY_MIN, REPLAY_MAX));
+      return;
+    end
+    own_slots = 0;
+    for (int n = 1; n <= cycles && !stopping; n++) begin
+      logic [143:0] bus;
+      logic [12:0] request;
+      bus = replay_words[n][156:13];
+      request = replay_words[n][12:0];
+      for (int s = 0; s < 4; s++) begin
+        logic [35:0] slot;
+        slot = bus[36*s +: 36];
+        if (slot[35]) begin
+          put_slot(s, int'(slot[34:33]), int'(slot[32:31]), int'(slot[30:23]), int'(slot[22:21]), int'(slot[20:3]), int'(slot[2:0]));
+          if (slot[34:33] == part_id_driven)
+            own_slots++;
+        end else begin
+          slot_bus[36*s +: 36] = slot;
+        end
+      end
+      if (request[12])
+        put_request(int'(request[11:10]), int'(request[9:8]), int'(request[7:0]));
+      else
+        read_request = request;
+      next_cycle();
+    end
+    drain_and_read_all();
+    $display("workload: %0d cycles replayed, %0d slots and %0d requests to this partition", cycles, own_slots, own_requests);
+    require(own_slots > 30000 && own_requests > 8192, "the workload's slots and readouts");
+    require(dropped_dwells == 0 && saturated_dwells == 0 && read_dwells == sent_dwells, "every dwell of the workload read out");
+  endtask
+
   // Run selection
 
   initial begin
     test_name = "";
     seed = 1;
     core_period = 0.952;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 80000.0;
     error_count = 0;
     stopping = 0;
     edge_count = 0;
@@ -1052,7 +1099,8 @@ module sib_part_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 4'h0;
-    part_id_driven = 2'($urandom);
+    // The workload is partition 0's traffic
+    part_id_driven = test_name == "workload" ? 2'd0 : 2'($urandom);
     part_id = part_id_driven;
     quiet_inputs();
 
@@ -1073,6 +1121,7 @@ module sib_part_tb;
     wait_ready();
 
     case (test_name)
+      "workload": test_workload();
       "basic": test_basic();
       "merge": test_merge();
       "full": test_full();

@@ -11,6 +11,39 @@ These notes give what the chip team needs to place and connect the block.
 What the ports and registers do is specified in the Pyrrhotite-SIB interface
 document, and how the block is built in the Pyrrhotite-SIB plan.
 
+Sign-off state
+--------------
+
+This is release 1.0. Both levels are signed off in both steppings by the
+project's sign-off command, on the databases that ``make signoff`` rebuilt
+from a fresh clone on an empty build folder (r33), each equal byte for byte
+to the one signed off first:
+
+==========  ========  ===============================  =================
+Level       Stepping  Database                         Release run (r34)
+==========  ========  ===============================  =================
+sib_part    A         r25                              REL_PART
+sib_part    B         r28 (ECO on r25's routed copy)   REL_PART_ECO
+sib_top     A         r31, on r25's views              SIGNOFF PASS
+sib_top     B         r32, on r28's views              SIGNOFF PASS
+==========  ========  ===============================  =================
+
+Worst slack at sign-off (functional mode; hold with 5 ps of uncertainty in
+the A stepping and 10 ps in the B stepping):
+
+==========  ========  ==========  ==========  ==========  ==========
+Level       Stepping  Setup SS    Setup FF    Hold SS     Hold FF
+==========  ========  ==========  ==========  ==========  ==========
+sib_part    A         +2.2 ps     +249.8 ps   +30.0 ps    +8.5 ps
+sib_part    B         +1.8 ps     +245.0 ps   +25.0 ps    +4.2 ps
+sib_top     A         +7.0 ps     +200.0 ps   +35.8 ps    +3.8 ps
+sib_top     B         +5.4 ps     +198.1 ps   +30.9 ps    +3.0 ps
+==========  ========  ==========  ==========  ==========  ==========
+
+The limits are the specification's. Data transitions stay within 150 ps
+(A; the top reaches 148.9 ps at FF) and 110 ps (B; 107.8 ps at the top,
+108.0 ps in the partition).
+
 Outline and pins
 ----------------
 

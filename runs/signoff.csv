@@ -1,9 +1,4 @@
 name,figure,value
-sib_part,bench_dropped_dwells,0
-sib_part,bench_dwells_per_cycle,4
-sib_part,bench_readout_gap_cycles,0
-sib_part,bench_readout_latency_cycles,12
-sib_part,bench_trajectory_dwells,160000
 sib_part,cell_area_um2,7936.46
 sib_part,core_area_um2,19170
 sib_part,die_area_um2,19935.2
@@ -11,16 +6,11 @@ sib_part,excepted_endpoints,0
 sib_part,exceptions,4
 sib_part,hold_slack_ns,0.008519
 sib_part,period_ns,0.952
-sib_part,power_mw,45.9396
+sib_part,power_mw,45.9624
 sib_part,setup_slack_ns,0.002197
 sib_part,synth_cells,46368
 sib_part,timed_endpoints,28391
 sib_part,wire_length_um,439204
-sib_part_eco,bench_dropped_dwells,0
-sib_part_eco,bench_dwells_per_cycle,4
-sib_part_eco,bench_readout_gap_cycles,0
-sib_part_eco,bench_readout_latency_cycles,12
-sib_part_eco,bench_trajectory_dwells,160000
 sib_part_eco,cell_area_um2,7944.54
 sib_part_eco,core_area_um2,19170
 sib_part_eco,die_area_um2,19935.2
@@ -29,7 +19,7 @@ sib_part_eco,exceptions,4
 sib_part_eco,hold_slack_ns,0.004182
 sib_part_eco,moved_cells_pct,0
 sib_part_eco,period_ns,0.952
-sib_part_eco,power_mw,45.9463
+sib_part_eco,power_mw,45.9691
 sib_part_eco,setup_slack_ns,0.001769
 sib_part_eco,synth_cells,46368
 sib_part_eco,timed_endpoints,28391

@@ -22,8 +22,8 @@ to the one signed off first:
 ==========  ========  ===============================  =================
 Level       Stepping  Database                         Release run (r34)
 ==========  ========  ===============================  =================
-sib_part    A         r25                              REL_PART
-sib_part    B         r28 (ECO on r25's routed copy)   REL_PART_ECO
+sib_part    A         r25                              SIGNOFF PASS
+sib_part    B         r28 (ECO on r25's routed copy)   SIGNOFF PASS
 sib_top     A         r31, on r25's views              SIGNOFF PASS
 sib_top     B         r32, on r28's views              SIGNOFF PASS
 ==========  ========  ===============================  =================
@@ -192,8 +192,8 @@ sib_top     1.75% (limit   1.93%          238.1 mW (A), 238.7 mW (B),
 ==========  =============  =============  ===============================
 
 The partition's power was measured on the system workload's activity at
-partition 0 (r25); the release run measures it from the partition bench's
-replay of the same inputs (r34). The SRAM macros' power comes from their
+partition 0 (r25, 45.9 mW); the release runs measure it from the partition
+bench's replay of the same inputs (r34, 45.96 mW A and 45.97 mW B). The SRAM macros' power comes from their
 typical-only views, so the power figures are estimates.
 
 Figures that rest on typical-only SRAM views
@@ -308,5 +308,6 @@ take about 4.4 hours (global and detailed route 3.5 of them), the top's about
 2.6 hours beside the partition's B stepping and sign-offs, and ``make
 signoff`` with both steppings' sign-offs, own checks and flat timing about 9 to
 10 hours in all (r33, estimated from its stage times, since it ran across
-several starts). The release bars add about 1.2 hours.
+several starts). The release bars take about 1.5 hours more: the partition's
+two runs about 25 minutes side by side, the top's about 65 (r34).
 

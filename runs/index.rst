@@ -391,6 +391,26 @@ count. Area is standard-cell area at the stage reached.
      - 0
      - 0 (rule deck)
      - 5,975
+   * - r34
+     - release 1.0: ``signoff run --release`` on the r33 databases; partition bench with the workload replay as the partition's main bench (71004bf)
+     - sib_part
+     - release bars of both steppings (SIGNOFF PASS); sign-off with ``--record`` SIGNOFF PASS in both
+     - +2.2 (A), +1.8 (B)
+     - 0
+     - +8.5 (A), +4.2 (B, 10 ps uncertainty)
+     - 0
+     - 0 (rule deck)
+     - 7,936
+   * - r34
+     - the same release; ``make handoff`` and the stand-alone SDC read-back (65766df)
+     - sib_top
+     - release bars of both steppings (SIGNOFF PASS); SDC read-back within 0.5 ps at the top, 5 partition port-path figures over 1 ps
+     - +7.0 (A), +5.4 (B)
+     - 0
+     - +3.8 (A), +3.0 (B, 10 ps uncertainty)
+     - 0
+     - 0 (rule deck)
+     - 5,975
 
 Each run that decided something has a record beside this table, named after
 the run (r06 and r07 share one).

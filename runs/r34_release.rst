@@ -50,16 +50,31 @@ Release bars
 ``signoff run --release`` on each configuration (``make release`` runs the
 four, two at a time), lock compared. Check lines in ``runs/r34/*_release.txt``.
 
-================  =============================================  ==================================
-configuration     verdict                                        mutants by the level's own bench
-================  =============================================  ==================================
-``sib_part``      RELEASE_PART_ROW
-``sib_part_eco``  RELEASE_PART_ECO_ROW
-``sib_top``       SIGNOFF PASS: 30 passed; N/A frozen, antenna,  29 of 30, 18 of 20 control;
-                  rebuilt, faults                                lines and branches 100%
-``sib_top_eco``   SIGNOFF PASS: 31 passed; N/A antenna,          29 of 30, 18 of 20 control;
-                  rebuilt, faults                                lines and branches 100%
-================  =============================================  ==================================
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - mutants by the level's own bench
+   * - ``sib_part``
+     - SIGNOFF PASS: 29 passed; N/A frozen, antenna, rebuilt, levels, faults
+     - 29 of 30, 20 of 20 control; lines and branches 100%
+   * - ``sib_part_eco``
+     - SIGNOFF PASS: 30 passed, ``frozen`` among them; N/A antenna, rebuilt, levels, faults
+     - 29 of 30, 20 of 20 control; lines and branches 100%
+   * - ``sib_top``
+     - SIGNOFF PASS: 30 passed, ``levels`` among them; N/A frozen, antenna, rebuilt, faults
+     - 29 of 30, 18 of 20 control; lines and branches 100%
+   * - ``sib_top_eco``
+     - SIGNOFF PASS: 31 passed, ``frozen`` and ``levels`` among them; N/A antenna, rebuilt, faults
+     - 29 of 30, 18 of 20 control; lines and branches 100%
+
+In the partition's release runs the partition bench alone met every bar of
+the function group: its ten runs passed on the synthesized and on the final
+netlist from three random starts and from all ones (``gatesim``, 20 items),
+``coverage`` 100% of lines and branches, ``mutants`` 29 of 30 and 20 of 20,
+and ``power`` 45.96 mW on ``test=workload`` with 100% of 213,693 pins
+annotated.
 
 The top's two release runs started from 51b8466's configuration for the top,
 which the release commit does not change (``design.json``, ``signoff/sib_top*``

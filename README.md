@@ -20,8 +20,8 @@ documents, and changes no stage's key.
 
 | configuration | level, stepping | sign-off (r33) | release bars (r34, `signoff run --release`) |
 |---|---|---|---|
-| `sib_part` | partition, A | SIGNOFF PASS, 29 checks | RELEASE_PART |
-| `sib_part_eco` | partition, B | SIGNOFF PASS, 30 checks incl. `frozen` | RELEASE_PART_ECO |
+| `sib_part` | partition, A | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (mutants by the partition bench alone 29 of 30 and 20 of 20) |
+| `sib_part_eco` | partition, B | SIGNOFF PASS, 30 checks incl. `frozen` | SIGNOFF PASS, 30 checks incl. `frozen` (mutants 29 of 30 and 20 of 20) |
 | `sib_top` | top, A | SIGNOFF PASS, 30 checks incl. `levels` | SIGNOFF PASS, 30 checks (mutants 29 of 30 and 18 of 20) |
 | `sib_top_eco` | top, B | SIGNOFF PASS, 31 checks incl. `frozen`, `levels` | SIGNOFF PASS, 31 checks (mutants 29 of 30 and 18 of 20) |
 

@@ -28,7 +28,11 @@ are in ``tests/cases/part0_workload.hex``, written by
 a capture harness around the system testbench and the RTL with Verilator and
 packs the capture; the packer fails on a capture that holds a reset, a cycle
 with ready low, or a line it cannot read. The system testbench stays the
-partition's ``[[extra_bench]]`` and the top's main bench.
+partition's ``[[extra_bench]]`` and the top's main bench. Both new checks
+were seen to fail on a bad input: the packer on a capture with a reset line
+appended ("cycle 101 has reset 1 and ready 0"), and the bench's workload run
+on a copy of the file whose cycle count was cut to 100 ("BENCH FAIL: ... gives
+100 cycles, expected 50000 to 65536").
 
 The partition bench alone, with the partition's configuration less its extra
 bench (``--only coverage,mutants``, the same draw as sign-off's): 100% of 342

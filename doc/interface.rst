@@ -12,6 +12,16 @@ status counters.
 This document gives what is seen at the ports and registers, in enough detail
 to predict the outputs. The internal structure is in the plan.
 
+Steppings
+---------
+
+The block is built in three steppings. A and B have the same function and
+ports; B differs only in its layout. C adds one register, NODATA, the value
+that a pixel with no hits is sent as (see Normalizer and Registers). With
+NODATA at 0, its value after a core reset, C behaves exactly as B. Where this
+document says "C only", A and B read the NODATA address as 0 and ignore writes
+to it, as for any address not listed.
+
 Clocks and modes
 ----------------
 
@@ -397,11 +407,16 @@ Normalizer
 Each output pixel is computed from the pixel's sum and count and a 256-entry
 table of 32-bit reciprocals R, indexed by the count::
 
-    pixel = 0                                              if count = 0
+    pixel = NODATA                                         if count = 0
     pixel = min(floor((sum * R[count] + 2^31) / 2^32), 65535)  otherwise
 
-The product is the full 24 x 32 bit product, with no bits dropped. R[0] is
-never used. The table is written through the register port, and its contents
+NODATA is the register of that name in the C stepping, and 0 in A and B.
+It stands only for a pixel of the word with no hits: a pixel with hits whose
+result is 0 is sent as 0, and ``pix_data`` is 0 in every cycle in which
+``pix_valid`` is 0, whatever NODATA holds. NODATA cannot change during a
+readout (see Registers), so every pixel with no hits in one readout is sent
+with the same value. The product is the full 24 x 32 bit product, with no bits
+dropped. R[0] is never used. The table is written through the register port, and its contents
 are undefined until written. Two settings are common:
 
 * The mean: R[1] = 0xFFFFFFFF and R[c] = round(2^32 / c) for c = 2 to 255.
@@ -436,7 +451,7 @@ cycles of the edge that captures ``cfg_req`` high. This holds for a request
 raised right after the previous ``cfg_ack`` fell, because the block holds the
 new request until its crossing is idle. An access to the reciprocal tables
 also waits while a readout runs, which can add up to 4,108 ``clk_core``
-cycles.
+cycles, and so does an access to NODATA in the C stepping.
 
 A write takes effect at one ``clk_core`` edge after ``cfg_req`` rises and
 before ``cfg_ack`` rises. A read returns the register as it stood at one such
@@ -526,6 +541,11 @@ writes, and reserved bits read 0.
      - RO
      - dwells discarded because a pixel count would pass 255
      - 0
+   * - 0x038
+     - NODATA
+     - RW
+     - [15:0] value of a pixel with no hits (C only)
+     - 0
    * - 0x400 to 0x7FC
      - RECIPROCAL
      - RW
@@ -545,6 +565,15 @@ Notes on the registers:
 * Writes to DELAY, DWELL, PIXEL_SHIFT and ORIGIN discard the open dwells, even
   when the value does not change. Writes to ID, STATUS and the counters are
   ignored.
+* NODATA (C only) holds 16 bits. Bits [31:16] of a write are ignored and read
+  0. An access to NODATA is performed like a table access: it waits while a
+  readout runs and completes after ``ctl_readout_busy`` falls, so NODATA is
+  constant from the first to the last word of every readout. A write to
+  NODATA leaves every reciprocal table as it was, and a write to a table
+  leaves NODATA as it was.
+* The core reset clears NODATA to 0. The register port reset alone leaves it
+  as it is; a NODATA write outstanding when ``rst_cfg_n`` fell may or may not
+  have taken effect (either), as for any write.
 
 Requests that meet
 ------------------
@@ -585,13 +614,13 @@ both outcomes.
    * - ``ctl_readout_start`` in the cycle that ``ctl_ready`` or
        ``ctl_readout_busy`` changes
      - Decided by their values in cycle E0 (see Start).
-   * - A table access while a readout runs
+   * - A table or NODATA access while a readout runs
      - The access waits until ``ctl_readout_busy`` falls, then completes.
-   * - A table access outstanding when a readout starts
+   * - A table or NODATA access outstanding when a readout starts
      - Either it completes before the readout's first table look-up and a
        write applies to that readout, or it waits for the readout to end. A
-       table write acknowledged before the start pulse is captured applies to
-       the readout.
+       table or NODATA write acknowledged before the start pulse is captured
+       applies to the readout.
    * - Any other register access during a readout
      - Proceeds without waiting.
    * - A write to DELAY, DWELL, PIXEL_SHIFT or ORIGIN while lanes run
@@ -630,8 +659,8 @@ Core reset alone
 * Within 3 edges of ``rst_core_n`` falling, ``pix_valid``, ``pix_sof``,
   ``pix_data``, ``ctl_ready`` and ``ctl_readout_busy`` are 0. A readout in
   progress stops there, and the rest of its tile is lost.
-* The registers return to their reset values, the counters to 0, and the
-  bank queues are emptied. Open dwells are discarded without being counted.
+* The registers return to their reset values (NODATA to 0 in the C
+  stepping), the counters to 0, and the bank queues are emptied. Open dwells are discarded without being counted.
 * The reciprocal tables keep their contents. A table write cut by the reset
   may or may not have taken effect.
 * When the core leaves reset, each bank writes zero to its 256 words.

@@ -1047,6 +1047,113 @@ sign-off's ``drc`` and ``lvs`` checks. The ECO does not extract the database
 in its own session before routing: r12 did, and its router then read 10^5 to
 10^6 markers.
 
+Stepping C
+----------
+
+After release 1.0 the block takes one functional change as a third stepping,
+C, built on the B stepping and keeping its values: 10 ps of hold uncertainty
+and 110 ps of data transition, every other target as in the base. The A and B
+steppings stay as released: their stage keys, databases and sign-off are
+unchanged, and ``make signoff`` still rebuilds them.
+
+The change
+~~~~~~~~~~
+
+A pixel with no hits is sent as a programmable no-data value instead of 0, so
+that the stitcher can tell an unvisited pixel from a dark one. The value is
+the 16-bit register NODATA at address 0x038 (word 0x00E, the first free word
+after SATURATED_DWELLS), in ``clk_core``, cleared by the core reset and kept
+through a reset of the register port alone. It is written and read through
+the register port. With NODATA at 0 the block behaves exactly as the B
+stepping, and ``pix_data`` stays 0 while no word is valid. A zero count
+implies a zero sum, so the normalizer's result for such a pixel is already 0,
+and the change is one term at each ``pix_data`` register input: the B input
+ORed with NODATA where the pipeline's zero-count flag at the multiplier's last
+stage and the word's valid (``rounded_valid``, outside reset) are set. The C
+RTL carries that flag beside the unchanged scale units; it equals each scale
+unit's own ``product_zero`` register, which the ECO uses.
+
+Where the register sits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+NODATA sits beside the reciprocal tables at the east edge, not in the register
+block in the north-west corner, about 630 um away. It is reached over the
+tables' registered request and read-data path, which carries only an 8-bit
+table address, so the request gains one select bit, ``table_nodata``. The
+register block decodes word 0x00E as part of the table window (so the wait
+for a readout, the completion and the read-data capture serve it unchanged)
+and registers the select bit with the other request fields; the normalizer registers it again
+in its request register. Without the select bit a write of 0xFFFF to NODATA
+would arrive as table address 14 and set R[14] in all four tables (design
+review, C1). The tables' write enable is blocked for a NODATA access inside
+the normalizer's request register (``request_write`` takes
+``table_write && !table_nodata``), so no gate stands in front of the macro
+pins, and a NODATA write is carried by a register of its own beside it. The
+read data register beside the tables takes NODATA, zero-extended, in place of
+table 0's data for a NODATA read. Like a table access, an access to NODATA
+waits while a readout runs, so the value is constant through every readout,
+and the path from the register to the pixel registers needs no exception. The
+new flops are clocked from the ungated ``clk_core`` leaf that clocks the
+normalizer's request registers, not from the normalizer's gated clock, which
+is off outside readouts and resets (C5).
+
+The C RTL
+~~~~~~~~~
+
+The C RTL lies in ``rtl_c/``: the three files of the top level that change
+(``sib_registers``, ``sib_normalizer`` and ``sib_top``, which only carries the
+select bit between them). Every other file is the released RTL under ``rtl/``;
+``designs/sib_top_c.json`` lists the set. No file under ``rtl/`` changes.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+C changes only the top's logic. It is a scripted ECO stage on a copy of the B
+stepping's routed top database: the C RTL is synthesized; the new register,
+the select bit's registers and decode, the write-enable block inside the
+normalizer's request register, the read-data select and the 64 pixel-input
+terms are copied into the database, register names matching, and nothing else
+of the B logic is replaced (C2). The new cells are placed in free sites near
+their loads with no start cell moved, and only the touched nets are routed.
+The B stepping's repair rounds (``flow/scripts/eco.tcl``, at most three) then
+run on the extraction for setup, hold at 10 ps and transition. The new flops
+are scan flops stitched into the nearest top chain, so scan stays full (C3).
+The select bit's net crosses about 630 um of the north strip and is buffered
+like the other request bits, to 110 ps. Clock tree, macros, pins, pin order
+and outline stay frozen, and the new flops are named, with their reason, among
+the frozen check's exceptions. The partitions keep their B logic.
+
+Keeping A and B as released
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both level SDC files accept only the A and B steppings, ``flow/run.sh``
+hashes all of ``rtl/`` into synthesis and every non-stage file of
+``flow/scripts`` and the level's folder into every later stage, so naming a
+stepping C in either would rebuild A and B from synthesis (C4). C therefore
+runs its flow and sign-off modes with ``SIB_STEPPING=B``, since it keeps B's
+values, and is told apart by its build folder (``build/flow/sib_part_c``,
+``build/flow/sib_top_c``) and configuration (``signoff/sib_part_c.toml``,
+``signoff/sib_top_c.toml``). Its RTL is in ``rtl_c/`` and its scripts are
+files of a stage ``ceco`` that comes after every A and B stage, which no A or
+B key reads. A ``make signoff`` after the change reads every A and B stage up
+to date.
+
+Spares
+~~~~~~
+
+Since C opens all layers, it also places spare cells for later metal-only
+fixes at both levels: about 1% of each level's cells, in clusters of two
+inverters, a two-input NAND, a two-input NOR, an AND-OR (AO21), a buffer and
+a scan flop, on a grid that leaves every standard cell within about 25 um of
+a cluster, denser in the front end, the channel registers and the normalizer.
+Each cluster has a tie-low cell that ties its gates' inputs; the gates are
+dont_touch. Spare flops have data, scan enable, scan input and clock tied,
+are on no chain, and carry the prefix ``spare_``, which the project's scan
+check accepts with that reason. The partition's spares are added by the same
+kind of stage on a copy of its B database, and its views are written again
+for the top. A metal-only fix later connects a spare's inputs and output in
+place of its ties and keeps every base layer.
+
 Verification
 ------------
 
@@ -1057,7 +1164,15 @@ testbench is written from the interface document. Its runs are
 throughput figures and the activity for power), ``test=map``,
 ``test=delay``, ``test=dwell``, ``test=saturate``, ``test=regs``,
 ``test=readout``, ``test=queue``, ``test=reset_core``, ``test=reset_cfg`` and
-``test=reset_both``. The workload run prints these figures on the RTL.
+``test=reset_both``. For the C stepping the bench is compiled with
+``SIB_STEPPING_C`` defined, and one more run, ``test=nodata``, checks NODATA
+in five parts (the bench's twelve-run bound leaves room for one): NODATA
+written and read back, then R[14] read back (C1); a readout with pixels of
+every count, zero included, at a non-zero NODATA; NODATA at 0 against the B
+behaviour; a NODATA write issued during a readout, completed after it, the
+readout sent with the old value; and a core reset that clears NODATA while a
+register port reset keeps it. CI runs it with every other run on the C
+RTL, beside every run on the released RTL. The workload run prints these figures on the RTL.
 
 ==========================  ========  =====
 Figure                      RTL       Limit

@@ -51,9 +51,9 @@ def raster_word_map(word, map_function=pixel_map):
 
 # Normalizer
 
-def normalize(total, count, reciprocal):
+def normalize(total, count, reciprocal, nodata=0):
     if count == 0:
-        return 0
+        return nodata
     return min((total * reciprocal + (1 << 31)) >> 32, PIXEL_MAX)
 
 
@@ -414,9 +414,10 @@ def run_block(stream, starts, depth=None):
     return result
 
 
-def tile_pixels(tile, reciprocal):
-    """The pix_data words of one readout, four 16-bit pixels each."""
-    return [[normalize(sums[j], counts[j], reciprocal[counts[j]]) for j in range(4)] for sums, counts in tile["words"]]
+def tile_pixels(tile, reciprocal, nodata=0):
+    """The pix_data words of one readout, four 16-bit pixels each. nodata is the C stepping's NODATA register."""
+    return [[normalize(sums[j], counts[j], reciprocal[counts[j]], nodata) for j in range(4)]
+            for sums, counts in tile["words"]]
 
 
 def simulate(lines, starts, config, depth=None, map_function=pixel_map):
@@ -616,6 +617,14 @@ def check_normalizer():
                 failures.append("mean of %d over %d" % (total, count))
     if normalize(12345, 0, 0xFFFFFFFF) != 0:
         failures.append("count zero does not give zero")
+
+    # NODATA stands only for pixels with no hits
+    tile = {"words": [([0, 3000, 0, 0], [0, 3, 1, 0])]}
+    reciprocal = [0xFFFFFFFF] + [min(round(2 ** 32 / count), 0xFFFFFFFF) for count in range(1, 256)]
+    if tile_pixels(tile, reciprocal, 0xBEEF) != [[0xBEEF, 1000, 0, 0xBEEF]]:
+        failures.append("NODATA 0xBEEF gives %s" % tile_pixels(tile, reciprocal, 0xBEEF))
+    if tile_pixels(tile, reciprocal) != [[0, 1000, 0, 0]]:
+        failures.append("NODATA 0 gives %s" % tile_pixels(tile, reciprocal))
     return failures
 
 

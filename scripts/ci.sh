@@ -21,6 +21,14 @@ source scripts/steps.sh
 ) &
 function_job=$!
 
+# The C stepping's RTL beside them
+(
+    signoff run signoff/sib_top_c.toml --only lock,design,bench,coverage,mutants \
+        >"$ci/logs/function_sib_top_c.log" 2>&1
+    echo $? >"$ci/logs/function_sib_top_c.rc"
+) &
+function_c_job=$!
+
 step model_selftest python3 model/sib_model.py --selftest
 step reset_x_check bash scripts/reset_x_check.sh
 
@@ -37,8 +45,8 @@ step top_synth env PART_BUILD="$(pwd)/$ci/sib_part" flow/run.sh sib_top "$ci/sib
 step top_early signoff run signoff/sib_top.toml --early "$ci/sib_top/orfs/results/asap7/sib_top/base/1_2_yosys.v" \
     -D part_views="$ci/sib_part"
 
-wait $function_job
-for level in sib_part sib_top; do
+wait $function_job $function_c_job
+for level in sib_part sib_top sib_top_c; do
     rc=$(cat "$ci/logs/function_$level.rc" 2>/dev/null || echo 1)
     tail -15 "$ci/logs/function_$level.log"
     if [ "$rc" = 0 ]; then

@@ -158,6 +158,7 @@ module sib_tb;
   int gap_max;
   logic [63:0] tile_store [TILE_SLOTS][WORDS];
   int tile_e0 [TILE_SLOTS];
+  logic [15:0] tile_nodata [TILE_SLOTS];
 
   always @(posedge clk_core) begin
     if (core_checks_on)
@@ -203,6 +204,7 @@ module sib_tb;
         readout_e0 = e;
         readout_words = 0;
         readout_slot = readouts_started % TILE_SLOTS;
+        tile_nodata[readout_slot] = model_nodata;
         readouts_started++;
       end
     end
@@ -320,9 +322,11 @@ module sib_tb;
     cfg_rdata_before = cfg_rdata;
   endfunction
 
-  // Reciprocal table as written, and the normalizer
+  // Reciprocal table and NODATA as written, and the normalizer. NODATA
+  // stays 0 unless the C stepping's run writes it.
   logic [31:0] table_value [256];
   bit table_known [256];
+  logic [15:0] model_nodata;
 
   function automatic logic [31:0] mean_reciprocal(int count);
     longint unsigned value;
@@ -332,10 +336,10 @@ module sib_tb;
     return value > 64'hFFFF_FFFF ? RAW : value[31:0];
   endfunction
 
-  function automatic int normalize(int sum, int count, logic [31:0] reciprocal);
+  function automatic int normalize(int sum, int count, logic [31:0] reciprocal, int nodata = 0);
     longint unsigned product;
     if (count == 0)
-      return 0;
+      return nodata;
     product = longint'(sum) * longint'({32'h0, reciprocal}) + 64'h8000_0000;
     product = product >> 32;
     return product > 65535 ? 65535 : int'(product);
@@ -445,6 +449,7 @@ module sib_tb;
     model_origin_x = 0;
     model_origin_y = 0;
     model_fill = 0;
+    model_nodata = 16'h0;
   endfunction
 
   function automatic int clamp_length(int value);
@@ -729,6 +734,7 @@ module sib_tb;
     int mismatches;
     int kept;
     bit raw;
+    bit no_hits;
 
     e0 = tile_e0[slot];
     foreach (low_sum[i]) begin
@@ -767,13 +773,14 @@ module sib_tb;
     mismatches = 0;
     for (int index = 0; index < PIXELS; index++) begin
       got = tile_pixel(slot, index);
-      total_tile_sum[index] += got;
+      no_hits = low_count[index] == 0 && got == int'(tile_nodata[slot]);
+      total_tile_sum[index] += no_hits ? 0 : got;
       if (low_count[index] == high_count[index] && low_sum[index] == high_sum[index]) begin
         if (low_count[index] > 0 && !table_known[low_count[index]]) begin
           fail($sformatf("%0s: bench error, count %0d has no table entry", label, low_count[index]));
           continue;
         end
-        expected = normalize(low_sum[index], low_count[index], table_value[low_count[index] & 255]);
+        expected = normalize(low_sum[index], low_count[index], table_value[low_count[index] & 255], int'(tile_nodata[slot]));
         if (got != expected) begin
           mismatches++;
           if (mismatches <= 6)
@@ -791,7 +798,7 @@ module sib_tb;
                          index % TILE, index / TILE));
           continue;
         end
-        if (got < (low_sum[index] > 65535 ? 65535 : low_sum[index]) || got > (high_sum[index] > 65535 ? 65535 : high_sum[index])) begin
+        if (!no_hits && (got < (low_sum[index] > 65535 ? 65535 : low_sum[index]) || got > (high_sum[index] > 65535 ? 65535 : high_sum[index]))) begin
           mismatches++;
           if (mismatches <= 6)
             fail($sformatf("%0s: pixel (%0d, %0d) is %0d, expected %0d to %0d", label,
@@ -1822,7 +1829,11 @@ module sib_tb;
     // Reset values and unmapped addresses
     check_address = '{ID_ADDRESS, DELAY_ADDRESS, DWELL_ADDRESS, PIXEL_SHIFT_ADDRESS, ORIGIN_ADDRESS, CLEAR_ADDRESS};
     check_read = '{ID_VALUE, 32'h0, 32'h2, 32'h0, 32'h0, 32'h0};
+`ifdef SIB_STEPPING_C
+    unmapped = '{12'h01C, 12'h03C, 12'h040, 12'h100, 12'h3FC, 12'h804, 12'h818, 12'hC00, 12'hFFC};
+`else
     unmapped = '{12'h01C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h3FC, 12'h804, 12'h818, 12'hC00, 12'hFFC};
+`endif
     foreach (unmapped[i]) begin
       check_address.push_back(12'(unmapped[i]));
       check_read.push_back(32'h0);
@@ -3267,6 +3278,155 @@ module sib_tb;
     step_done("tile after both resets");
   endtask
 
+`ifdef SIB_STEPPING_C
+  // NODATA run (C stepping)
+
+  localparam logic [11:0] NODATA_ADDRESS = 12'h038;
+
+  task automatic nodata_write(input logic [31:0] value);
+    cfg_write(NODATA_ADDRESS, value);
+    model_nodata = value[15:0];
+  endtask
+
+  // Lane i holds pixels of partition i, one word after another, each for its
+  // count of cycles. The pixel in the word follows the item, so every
+  // normalizer lane sends pixels with and without hits.
+  function automatic void nodata_image(int counts [$]);
+    int lane;
+    int item;
+    foreach (image_items[i])
+      image_items[i] = 0;
+    foreach (counts[index]) begin
+      lane = index % 4;
+      item = image_items[lane];
+      image_pixel[lane][item] = pixel_at(lane, item % 4, (37 * item + 11 * lane + 5) % 256, (item + lane) % 4);
+      image_cycles[lane][item] = counts[index];
+      image_items[lane]++;
+    end
+  endfunction
+
+  function automatic int pixels_of_value(int slot, int value);
+    int found;
+    found = 0;
+    for (int index = 0; index < PIXELS; index++)
+      if (tile_pixel(slot, index) == value)
+        found++;
+    return found;
+  endfunction
+
+  task automatic test_nodata();
+    int counts [$];
+    int zero_counts [4];
+    int visited;
+    int e0;
+    int done;
+    logic [31:0] data;
+
+    power_up();
+    cfg_expect(NODATA_ADDRESS, 32'h0, "NODATA after power-up");
+
+    // The select bit keeps a NODATA write out of the tables (R[14] has
+    // the same table address), and a table write leaves NODATA alone
+    table_write(14, 32'h5A5A_C3C3);
+    nodata_write(32'hFFFF_BEEF);
+    cfg_expect(NODATA_ADDRESS, 32'h0000_BEEF, "NODATA written with bits [31:16] set");
+    cfg_expect(TABLE_ADDRESS + 12'(4 * 14), 32'h5A5A_C3C3, "R[14] after a NODATA write");
+    table_write(14, mean_reciprocal(14));
+    cfg_expect(NODATA_ADDRESS | 12'h3, 32'h0000_BEEF, "NODATA after a write to R[14]");
+    cfg_expect(TABLE_ADDRESS + 12'(4 * 14), mean_reciprocal(14), "R[14] after its own write");
+    step_done("NODATA and R[14] written and read back");
+
+    // Counts from 1 to 255, four pixels of zero sum beside pixels with
+    // hits, and every other pixel unvisited
+    counts = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 31, 32, 63, 64, 100, 127, 128, 170, 200, 250, 254, 255};
+    zero_counts = '{255, 1, 16, 100};
+    foreach (counts[i])
+      table_write(counts[i], mean_reciprocal(counts[i]));
+    nodata_image(counts);
+    samples(SAMPLES_RANDOM);
+    lanes_run(LANES_IMAGE, 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      image_pixel[lane][0] = pixel_at(lane, 0, 11 * lane + 5, (lane + 2) % 4);
+      image_cycles[lane][0] = zero_counts[lane];
+      image_items[lane] = 1;
+    end
+    samples(SAMPLES_FIXED, 0, 0);
+    lanes_run(LANES_IMAGE, 0);
+    samples(SAMPLES_RANDOM);
+    readout_check("readout at NODATA 0xBEEF");
+    visited = counts.size() + 4;
+    if (pixels_of_value(last_slot(), 16'hBEEF) != PIXELS - visited)
+      fail($sformatf("%0d pixels read NODATA, expected %0d", pixels_of_value(last_slot(), 16'hBEEF), PIXELS - visited));
+    step_done("pixels of every count and unvisited pixels at NODATA 0xBEEF");
+
+    // NODATA at 0 gives the B stepping's tile
+    nodata_write(32'h0);
+    cfg_expect(NODATA_ADDRESS, 32'h0, "NODATA written 0");
+    nodata_image(counts);
+    lanes_run(LANES_IMAGE, 0);
+    readout_check("readout at NODATA 0");
+    if (pixels_of_value(last_slot(), 0) < PIXELS - counts.size())
+      fail("unvisited pixels are not 0");
+    step_done("unvisited pixels at 0 with NODATA 0");
+
+    // A NODATA write issued during a readout completes after it, so the
+    // readout keeps the old value and the next one takes the new one. A
+    // NODATA read waits in the same way.
+    nodata_write(32'h8001);
+    nodata_image(counts);
+    lanes_run(LANES_IMAGE, 0);
+    settle();
+    model_advance(core_cycle);
+    done = readouts_done;
+    e0 = core_cycle + 1;
+    pulse_start(1);
+    fork
+      begin
+        repeat (100) @(negedge clk_cfg);
+        cfg_access(1'b1, NODATA_ADDRESS, 32'hFFFF_4110, data, 0, 1200);
+        if (cfg_req_core_edge >= e0 + LAST_WORD)
+          fail("bench error: the NODATA write was issued after the readout");
+        if (cfg_ack_core_edge <= e0 + LAST_WORD)
+          fail($sformatf("a NODATA write was acknowledged at core edge %0d, before ctl_readout_busy fell at %0d", cfg_ack_core_edge, e0 + LAST_WORD + 1));
+      end
+      wait_readouts(done + 1);
+    join
+    model_advance(core_cycle);
+    check_tile(last_slot(), "readout during a NODATA write, old value");
+    model_nodata = 16'h4110;
+    settle();
+    model_advance(core_cycle);
+    done = readouts_done;
+    e0 = core_cycle + 1;
+    pulse_start(1);
+    fork
+      begin
+        repeat (100) @(negedge clk_cfg);
+        cfg_access(1'b0, NODATA_ADDRESS, 32'h0, data, 0, 1200);
+        if (data !== 32'h0000_4110)
+          fail($sformatf("NODATA read %h during a readout, expected 00004110", data));
+        if (cfg_ack_core_edge <= e0 + LAST_WORD)
+          fail($sformatf("a NODATA read was acknowledged at core edge %0d, before ctl_readout_busy fell at %0d", cfg_ack_core_edge, e0 + LAST_WORD + 1));
+      end
+      wait_readouts(done + 1);
+    join
+    model_advance(core_cycle);
+    check_tile(last_slot(), "readout after the NODATA write, new value");
+    step_done("NODATA write during a readout");
+
+    // The register port reset keeps NODATA and the core reset clears it
+    cfg_reset();
+    cfg_expect(NODATA_ADDRESS, 32'h0000_4110, "NODATA after a register port reset");
+    core_reset();
+    wait_ready();
+    cfg_expect(NODATA_ADDRESS, 32'h0, "NODATA after a core reset");
+    readout_check("readout after a core reset");
+    if (pixels_of_value(last_slot(), 0) != PIXELS)
+      fail("unvisited pixels are not 0 after a core reset");
+    step_done("NODATA through a port reset and a core reset");
+  endtask
+`endif
+
   // Run selection
 
   initial begin
@@ -3393,6 +3553,9 @@ module sib_tb;
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();
+`ifdef SIB_STEPPING_C
+      "nodata": test_nodata();
+`endif
       default: fail($sformatf("unknown run %0s", test_name));
     endcase
 

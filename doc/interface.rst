@@ -571,9 +571,11 @@ Notes on the registers:
   constant from the first to the last word of every readout. A write to
   NODATA leaves every reciprocal table as it was, and a write to a table
   leaves NODATA as it was.
-* The core reset clears NODATA to 0. The register port reset alone leaves it
-  as it is; a NODATA write outstanding when ``rst_cfg_n`` fell may or may not
-  have taken effect (either), as for any write.
+* The core reset clears NODATA to 0. A NODATA write not yet acknowledged when
+  ``rst_core_n`` fell is performed after the core leaves reset, as any held
+  request is (see Resets), and then sets NODATA. The register port reset
+  alone leaves NODATA as it is; a NODATA write outstanding when ``rst_cfg_n``
+  fell may or may not have taken effect (either), as for any write.
 
 Requests that meet
 ------------------

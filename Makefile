@@ -15,10 +15,13 @@ HANDOFF ?= build/handoff
 PART_BUILD_B ?= build/flow/sib_part_b
 TOP_BUILD_B ?= build/flow/sib_top_b
 ECO_STAGES = eco final views
+PART_BUILD_C ?= build/flow/sib_part_c
+TOP_BUILD_C ?= build/flow/sib_top_c
+C_STAGES = ceco eco final views
 
 export FLOW_THREADS = $(THREADS)
 
-.PHONY: all place part top layout eco stepping-b handoff handoff-check release part0-workload model check-model cases reset-x floorplan-check early bench signoff picture ci
+.PHONY: all place part top layout eco stepping-b stepping-c handoff handoff-check release part0-workload model check-model cases reset-x floorplan-check early bench signoff picture ci
 
 all: place
 
@@ -66,16 +69,31 @@ stepping-b: layout
 	cp $(TOP_BUILD)/stamps/detail_route.key $(TOP_BUILD_B)/stamps/
 	FLOW_THREADS=$(TOP_THREADS) SIB_STEPPING=B PART_BUILD=$(abspath $(PART_BUILD_B)) flow/run.sh sib_top $(TOP_BUILD_B) $(ECO_STAGES)
 
-# Hand-off views of both levels and both steppings: GDS, LEF, Liberty and SPEF per corner, netlist and SDC
+# C stepping: the NODATA register and spare cells as an ECO on a copy of each level's B database before fill, then
+# the B stepping's repair rounds, fill and views (SIB_STEPPING=B), partitions first. The C stage counts from the B
+# views' key, which is copied with the database as ceco_start.key.
+stepping-c: stepping-b
+	mkdir -p $(PART_BUILD_C)/stamps $(TOP_BUILD_C)/stamps
+	cp $(PART_BUILD_B)/5_3_eco.odb $(PART_BUILD_C)/ceco_start.odb
+	cp $(PART_BUILD_B)/5_3_eco.spef $(PART_BUILD_C)/ceco_start.spef
+	cp $(PART_BUILD_B)/stamps/views.key $(PART_BUILD_C)/stamps/ceco_start.key
+	FLOW_THREADS=$(PART_THREADS) SIB_STEPPING=B flow/run.sh sib_part $(PART_BUILD_C) $(C_STAGES)
+	cp $(TOP_BUILD_B)/5_3_eco.odb $(TOP_BUILD_C)/ceco_start.odb
+	cp $(TOP_BUILD_B)/5_3_eco.spef $(TOP_BUILD_C)/ceco_start.spef
+	cp $(TOP_BUILD_B)/stamps/views.key $(TOP_BUILD_C)/stamps/ceco_start.key
+	FLOW_THREADS=$(TOP_THREADS) SIB_STEPPING=B PART_BUILD=$(abspath $(PART_BUILD_C)) flow/run.sh sib_top $(TOP_BUILD_C) $(C_STAGES)
+
+# Hand-off views of both levels and every stepping: GDS, LEF, Liberty and SPEF per corner, netlist and SDC
 # The kit has one set of extraction rules, so the three corners' SPEF files hold the same extraction.
-# The SDC files stand alone: one a level and mode, written by scripts/handoff_sdc.sh from a timing session
+# The SDC files stand alone: one a level, mode and corner, written by scripts/handoff_sdc.sh from a timing session
 # of the hand-off's own views that has read flow/sdc with the mode and stepping set.
-handoff: layout stepping-b
-	for stepping in a b; do \
+handoff: layout stepping-b stepping-c
+	for stepping in a b c; do \
 	    for level in sib_part sib_top; do \
 	        case $$level-$$stepping in \
 	            sib_part-a) build=$(PART_BUILD) ;; sib_top-a) build=$(TOP_BUILD) ;; \
 	            sib_part-b) build=$(PART_BUILD_B) ;; sib_top-b) build=$(TOP_BUILD_B) ;; \
+	            sib_part-c) build=$(PART_BUILD_C) ;; sib_top-c) build=$(TOP_BUILD_C) ;; \
 	        esac; \
 	        out=$(HANDOFF)/$$stepping; mkdir -p $$out; \
 	        cp $$build/6_final.gds $$out/$$level.gds; \
@@ -111,12 +129,12 @@ early: place
 	signoff run signoff/sib_part.toml --early $(PART_BUILD)/3_2_detail_place.odb -D part_views=$(PART_BUILD)
 	signoff run signoff/sib_top.toml --early $(TOP_BUILD)/3_2_detail_place.odb -D part_views=$(PART_BUILD)
 
-# Every level to GDS, the sign-off command and the own checks; runs for hours, outside CI
+# Every level and stepping to GDS, the sign-off command and the own checks; runs for hours, outside CI
 signoff:
 	PART_STAGES="$(PART_STAGES)" TOP_STAGES="$(TOP_STAGES)" PART_BUILD=$(PART_BUILD) TOP_BUILD=$(TOP_BUILD) \
 	    THREADS=$(THREADS) PART_THREADS=$(PART_THREADS) TOP_THREADS=$(TOP_THREADS) bash scripts/signoff.sh
 
-# Release bars: signoff run --release on both levels in both steppings, on the databases that make signoff built
+# Release bars: signoff run --release on both levels of every stepping, on the databases that make signoff built
 RELEASE_OUT ?= build/release
 release:
 	bash scripts/release.sh $(RELEASE_OUT) $(THREADS)

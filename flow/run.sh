@@ -13,7 +13,7 @@ build=$(cd "$build" && pwd)
 
 # Content keys
 # A stage is run again only when the content of its inputs changed, since a fresh checkout gives every file a new date.
-order="synth scan floorplan tapcell pdn global_place detail_place check abstract picture cts global_route detail_route eco final views"
+order="synth scan floorplan tapcell pdn global_place detail_place check abstract picture cts global_route detail_route eco final views ceco"
 mkdir -p "$build/stamps"
 
 # Each file counts by its content and its name: its path inside the checkout, or its own name for a file outside
@@ -53,6 +53,10 @@ stage_key() {
         previous=$name
     done
     earlier=$(cat "$build/stamps/$previous.key" 2>/dev/null || echo none)
+    # The C stage counts from the views of the B build that its start database was copied from.
+    if [ "$1" = ceco ]; then
+        earlier=$(cat "$build/stamps/ceco_start.key" 2>/dev/null || echo none)
+    fi
     # Scripts of later stages are left out, so that a change to one of them keeps the earlier stages.
     later=$(echo "$order" | sed "s/.*\b$1\b//")
     # A file named after a stage, or after a stage and an underscore (cts_tree.tcl), belongs to that stage.
@@ -68,6 +72,10 @@ stage_key() {
     if [ "$level" = sib_top ]; then
         part=${PART_BUILD:-$root/build/flow/sib_part}
         inputs="$inputs $(views_of "$part/sib_part.lef" "$part/sib_part_slow.lib" "$part/sib_part_typical.lib" "$part/sib_part_fast.lib")"
+    fi
+    # The C stepping's RTL enters its own stage only, at every level.
+    if [ "$1" = ceco ]; then
+        inputs="$inputs $(content_of "$root/rtl_c")"
     fi
     echo "$settings $earlier $inputs" | sha256sum | cut -d' ' -f1
 }
@@ -104,5 +112,9 @@ for stage in "$@"; do
             || { tail -20 "$log"; echo "flow: $level $stage failed"; exit 1; }
     fi
     echo "$key" >"$build/stamps/$stage.key"
+    # The C stage stands in for the detailed route of the stepping it starts from, so the repair rounds count from it.
+    if [ "$stage" = ceco ]; then
+        cp "$build/stamps/ceco.key" "$build/stamps/detail_route.key"
+    fi
     echo "flow: $level $stage done in $(( $(date +%s) - start )) s"
 done

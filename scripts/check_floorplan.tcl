@@ -281,19 +281,45 @@ if {$level eq "sib_top"} {
 }
 
 # Scan: no plain flop left, and every scan flop on exactly one chain from its scan-in to its scan-out port
+# Spare flops (spare_*) stand ready for metal-only fixes, with every input tied off, so they are on no chain.
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[regexp {^DFFHQ} $name]} {
         fail "scan: [$inst getName] is a plain $name"
+    } elseif {[regexp {^SDFH} $name] && [string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
     } elseif {[regexp {^SDFH} $name]} {
         dict set scan_flops [$inst getName] 0
+    }
+}
+foreach inst $spare_flops {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$driver getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            fail "scan: spare flop [$inst getName] has its [[$iterm getMTerm] getName] input not tied off"
+        }
     }
 }
 dict for {clock ports} $scan_chains {
     foreach {in_port out_port} $ports {
         lassign [trace_chain $block $in_port $out_port] reached stages
         foreach stage $stages {
+            if {[string match spare_* $stage]} {
+                fail "scan: spare flop $stage is on the chain from $in_port"
+            }
             dict incr scan_flops $stage
         }
         if {!$reached} {
@@ -318,5 +344,8 @@ foreach failure $failures {
 if {[llength $failures]} {
     puts "check_floorplan: $level failed"
     exit 1
+}
+if {[llength $spare_flops]} {
+    puts "check_floorplan: [llength $spare_flops] spare flops (spare_*) on no chain, every input tied off, for metal-only fixes"
 }
 puts "check_floorplan: $level passed ([dict size $scan_flops] scan flops on [expr {[llength [join [dict values $scan_chains]]] / 2}] chains)"

@@ -1,10 +1,14 @@
 #!/usr/bin/env bash
-# Stand-alone SDC of the hand-off: one file a level, mode and stepping, written by scripts/handoff_sdc.tcl from
-# the hand-off's own netlist, extraction and Liberty (build/handoff/a and b).
+# Stand-alone SDC of the hand-off: one file a level, mode, corner and stepping, written by scripts/handoff_sdc.tcl
+# from the hand-off's own netlist, extraction and Liberty (build/handoff/a, b and c).
 #
-#   scripts/handoff_sdc.sh write HANDOFF        writes HANDOFF/{a,b}/LEVEL_MODE.sdc
-#   scripts/handoff_sdc.sh check HANDOFF        reads each back in a fresh session at SS and FF, and compares its
+#   scripts/handoff_sdc.sh write HANDOFF        writes HANDOFF/{a,b,c}/LEVEL_MODE_CORNER.sdc
+#   scripts/handoff_sdc.sh check HANDOFF        reads the SS and FF files back in fresh sessions, and compares their
 #                                               worst setup and hold with the sign-off's report (build/signoff/NAME)
+#
+# The port budgets count from the register whose clock arrival lies nearest the mean, which the sign-off finds at
+# each corner on its own, so a file that names one register for every corner read 1.4 to 2.6 ps off the sign-off on
+# five partition port paths. Each corner therefore gets its own file.
 #
 # check fails on a missing file or figure, a session that fails, or a difference over 1 ps, and prints a table.
 set -u
@@ -17,28 +21,28 @@ logs=$handoff/sdc_logs
 mkdir -p "$logs"
 
 run_session() {
-    local action=$1 stepping=$2 level=$3 mode=$4 corner=${5:-}
-    local tag=${action}_${stepping}_${level}_${mode}${corner:+_$corner}
+    local action=$1 stepping=$2 level=$3 mode=$4 corner=$5
+    local tag=${action}_${stepping}_${level}_${mode}_$corner
+    # C keeps the B stepping's constraints
     HANDOFF_ACTION=$action HANDOFF_DIR=$handoff/$stepping HANDOFF_LEVEL=$level HANDOFF_MODE=$mode \
-        HANDOFF_STEPPING=$(echo "$stepping" | tr ab AB) HANDOFF_CORNER=$corner \
-        HANDOFF_SDC=$handoff/$stepping/${level}_$mode.sdc \
+        HANDOFF_STEPPING=$(echo "$stepping" | tr abc ABB) HANDOFF_CORNER=$corner \
+        HANDOFF_SDC=$handoff/$stepping/${level}_${mode}_$corner.sdc \
         sta -no_init -exit scripts/handoff_sdc.tcl >"$logs/$tag.log" 2>&1
     echo "$? $tag"
 }
 export -f run_session
 export handoff logs
 
+steppings=${HANDOFF_STEPPINGS:-a b c}
+corners="slow typical fast"
+[ "$action" = check ] && corners="slow fast"
 sessions=""
-for stepping in a b; do
+for stepping in $steppings; do
     for level in sib_part sib_top; do
         for mode in func shift; do
-            if [ "$action" = write ]; then
-                sessions="$sessions$action $stepping $level $mode\n"
-            else
-                for corner in slow fast; do
-                    sessions="$sessions$action $stepping $level $mode $corner\n"
-                done
-            fi
+            for corner in $corners; do
+                sessions="$sessions$action $stepping $level $mode $corner\n"
+            done
         done
     done
 done
@@ -56,17 +60,20 @@ done <"$logs/$action.status"
 [ "$failed" = 0 ] || exit 1
 
 if [ "$action" = write ]; then
-    ls -l "$handoff"/a/*.sdc "$handoff"/b/*.sdc
+    for stepping in $steppings; do
+        ls -l "$handoff"/$stepping/*.sdc
+    done
     echo "handoff_sdc: written"
     exit 0
 fi
 
 # Read-back against the sign-off's figures
-python3 - "$handoff" "$logs" <<'EOF'
+python3 - "$handoff" "$logs" $steppings <<'EOF'
 import json, re, sys
-handoff, logs = sys.argv[1], sys.argv[2]
-reports = {("a", "sib_part"): "sib_part", ("b", "sib_part"): "sib_part_eco",
-           ("a", "sib_top"): "sib_top", ("b", "sib_top"): "sib_top_eco"}
+handoff, logs, steppings = sys.argv[1], sys.argv[2], sys.argv[3:]
+names = {("a", "sib_part"): "sib_part", ("b", "sib_part"): "sib_part_eco", ("c", "sib_part"): "sib_part_c",
+         ("a", "sib_top"): "sib_top", ("b", "sib_top"): "sib_top_eco", ("c", "sib_top"): "sib_top_c"}
+reports = {key: name for key, name in names.items() if key[0] in steppings}
 failed = False
 print(f"{'stepping':8} {'level':8} {'mode':5} {'corner':6} {'check':5} {'sign-off ps':>11} {'hand-off ps':>11} {'diff ps':>8}")
 for (stepping, level), name in reports.items():

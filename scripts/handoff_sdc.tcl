@@ -1,15 +1,15 @@
 # Stand-alone SDC of the hand-off, and its read-back, in sta
 #
 # HANDOFF_ACTION=write: reads one level of the hand-off folder HANDOFF_DIR (netlist, extraction, Liberty of the
-# slow and fast corners), sources the level's constraints with the mode HANDOFF_MODE (func, shift) and stepping
-# HANDOFF_STEPPING (A, B) as the sign-off reads them, and writes what the timer then holds to HANDOFF_SDC with
-# write_sdc. The port budgets in flow/sdc count from the register whose clock arrival lies nearest the mean at
-# every corner; the written file names that register's clock pin as the reference, with numbers in place of
-# the environment and of the installed sign-off helper.
+# corner HANDOFF_CORNER: slow, typical, fast), sources the level's constraints with the mode HANDOFF_MODE (func,
+# shift) and stepping HANDOFF_STEPPING (A, B) as the sign-off reads them, and writes what the timer then holds to
+# HANDOFF_SDC with write_sdc. The port budgets in flow/sdc count from the register whose clock arrival lies
+# nearest the mean at the corner loaded, as in the sign-off's session of that corner; the written file names that
+# register's clock pin as the reference, with numbers in place of the environment and of the installed sign-off
+# helper.
 #
-# HANDOFF_ACTION=check: a fresh session with one corner (HANDOFF_CORNER: slow, typical, fast) reads the same
-# netlist, extraction and Liberty, then HANDOFF_SDC alone, and prints the worst setup and hold slack
-# ("HANDOFF SLACK setup|hold NS").
+# HANDOFF_ACTION=check: a fresh session of the same corner reads the same netlist, extraction and Liberty, then
+# HANDOFF_SDC alone, and prints the worst setup and hold slack ("HANDOFF SLACK setup|hold NS").
 #
 # HANDOFF_LEVEL is sib_part or sib_top; the top reads the partition's Liberty from the same folder.
 # A missing file or an error ends the session with an error.
@@ -95,7 +95,7 @@ if {$handoff_action eq "write"} {
     foreach name {SDC_NO_DRIVERS FLOW_SCAN_TIMED} {
         unset -nocomplain ::env($name)
     }
-    handoff_design {slow fast}
+    handoff_design [list $::env(HANDOFF_CORNER)]
     set ::clock_tree_built 1
     source [file join $project_root flow sdc $handoff_level.sdc]
     set_propagated_clock [all_clocks]

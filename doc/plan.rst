@@ -1146,6 +1146,12 @@ fixes at both levels: about 1% of each level's cells, in clusters of two
 inverters, a two-input NAND, a two-input NOR, an AND-OR (AO21), a buffer and
 a scan flop, on a grid that leaves every standard cell within about 25 um of
 a cluster, denser in the front end, the channel registers and the normalizer.
+The grid's pitch is the one whose cluster count comes nearest 1% while every
+cell stays within reach, and the dense regions take 0.7 of it. In the
+partition that gives 1% at a pitch of about 15 um. At the top the cells lie in
+narrow strips and channels around the partitions, so the reach decides: on a
+placed top the widest pitch that keeps every cell within 25 um (35 um, 24.5 um
+in the dense regions) gave 99 clusters, 2.2% of its cells.
 Each cluster has a tie-low cell that ties its gates' inputs; the gates are
 dont_touch. Spare flops have data, scan enable, scan input and clock tied,
 are on no chain, and carry the prefix ``spare_``, which the project's scan

@@ -12,15 +12,17 @@ set spare_cells {
 }
 set spare_tie TIELOx1_ASAP7_75t_R
 
-# Standard cell centres in a square grid of bins pitch wide (dbu), half as wide inside the dense regions
+# Standard cell centres in a square grid of bins pitch wide (dbu), 0.7 as wide inside the dense regions, which
+# doubles the clusters there
 proc spare_bins {centres pitch regions} {
     set bins {}
+    set dense_pitch [expr {0.7 * $pitch}]
     foreach {x y} $centres {
         set key [list [expr {$x / $pitch}] [expr {$y / $pitch}]]
         foreach region $regions {
             lassign $region x1 y1 x2 y2
             if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-                set key [list dense [expr {2 * $x / $pitch}] [expr {2 * $y / $pitch}]]
+                set key [list dense [expr {int($x / $dense_pitch)}] [expr {int($y / $dense_pitch)}]]
                 break
             }
         }
@@ -54,14 +56,14 @@ proc spare_points {bins} {
     return $points
 }
 
-# Manhattan distance (dbu) from the farthest standard cell centre to its nearest cluster point
+# Distance (dbu) from the farthest standard cell centre to its nearest cluster point
 proc spare_reach {centres points} {
     set farthest 0
     foreach {x y} $centres {
         set nearest inf
         foreach point $points {
             lassign $point point_x point_y
-            set nearest [expr {min($nearest, abs($x - $point_x) + abs($y - $point_y))}]
+            set nearest [expr {min($nearest, hypot($x - $point_x, $y - $point_y))}]
         }
         set farthest [expr {max($farthest, $nearest)}]
     }
@@ -97,7 +99,9 @@ proc place_spare_clusters {share reach {dense_regions {}}} {
     set regions [lmap region $dense_regions {lmap value $region {ord::microns_to_dbu $value}}]
     set step [ord::microns_to_dbu 0.25]
     set best_miss inf
-    for {set trial [ord::microns_to_dbu $reach]} {$trial > $step} {incr trial -$step} {
+    # A square bin leaves its cells within 0.71 of its pitch of a point at its centre, so pitches from 1.4 times the reach
+    # down are tried.
+    for {set trial [ord::microns_to_dbu [expr {1.4 * $reach}]]} {$trial > $step} {incr trial -$step} {
         set bins [spare_bins $centres $trial $regions]
         set miss [expr {abs([dict size $bins] - $wanted)}]
         if {$miss < $best_miss} {
@@ -183,7 +187,7 @@ proc place_spare_clusters {share reach {dense_regions {}}} {
     puts [format "spares: %d clusters of %d cells, %d cells for %d standard cells (%.2f%%)" [llength $points] \
         $cluster_size [llength $spares] $cell_count [expr {100.0 * [llength $spares] / $cell_count}]]
     puts [format "spares: grid pitch %.2f um, %.2f um in %d dense regions" [expr {double($pitch) / $units}] \
-        [expr {$pitch / 2.0 / $units}] [llength $dense_regions]]
+        [expr {0.7 * $pitch / $units}] [llength $dense_regions]]
     puts [format "spares: every spare within %.1f um of its cluster point, every standard cell within %.1f um of a\
         cluster" [expr {double($spread) / $units}] [expr {double($farthest) / $units}]]
     return $spares

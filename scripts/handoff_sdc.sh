@@ -34,11 +34,12 @@ export -f run_session
 export handoff logs
 
 steppings=${HANDOFF_STEPPINGS:-a b c}
+levels=${HANDOFF_LEVELS:-sib_part sib_top}
 corners="slow typical fast"
 [ "$action" = check ] && corners="slow fast"
 sessions=""
 for stepping in $steppings; do
-    for level in sib_part sib_top; do
+    for level in $levels; do
         for mode in func shift; do
             for corner in $corners; do
                 sessions="$sessions$action $stepping $level $mode $corner\n"
@@ -68,12 +69,12 @@ if [ "$action" = write ]; then
 fi
 
 # Read-back against the sign-off's figures
-python3 - "$handoff" "$logs" $steppings <<'EOF'
+python3 - "$handoff" "$logs" "$steppings" "$levels" <<'EOF'
 import json, re, sys
-handoff, logs, steppings = sys.argv[1], sys.argv[2], sys.argv[3:]
+handoff, logs, steppings, levels = sys.argv[1], sys.argv[2], sys.argv[3].split(), sys.argv[4].split()
 names = {("a", "sib_part"): "sib_part", ("b", "sib_part"): "sib_part_eco", ("c", "sib_part"): "sib_part_c",
          ("a", "sib_top"): "sib_top", ("b", "sib_top"): "sib_top_eco", ("c", "sib_top"): "sib_top_c"}
-reports = {key: name for key, name in names.items() if key[0] in steppings}
+reports = {key: name for key, name in names.items() if key[0] in steppings and key[1] in levels}
 failed = False
 print(f"{'stepping':8} {'level':8} {'mode':5} {'corner':6} {'check':5} {'sign-off ps':>11} {'hand-off ps':>11} {'diff ps':>8}")
 for (stepping, level), name in reports.items():

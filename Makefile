@@ -21,7 +21,7 @@ C_STAGES = ceco eco final views
 
 export FLOW_THREADS = $(THREADS)
 
-.PHONY: all place part top layout eco stepping-b stepping-c handoff handoff-check release part0-workload model check-model cases reset-x floorplan-check early bench signoff picture ci
+.PHONY: all place part top layout eco stepping-b stepping-c handoff handoff-c handoff-check handoff-check-c release release-c part0-workload model check-model cases reset-x floorplan-check early bench signoff picture ci
 
 all: place
 
@@ -83,30 +83,37 @@ stepping-c: stepping-b
 	cp $(TOP_BUILD_B)/stamps/views.key $(TOP_BUILD_C)/stamps/ceco_start.key
 	FLOW_THREADS=$(TOP_THREADS) SIB_STEPPING=B PART_BUILD=$(abspath $(PART_BUILD_C)) flow/run.sh sib_top $(TOP_BUILD_C) $(C_STAGES)
 
-# Hand-off views of both levels and every stepping: GDS, LEF, Liberty and SPEF per corner, netlist and SDC
+# Hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist and SDC, one folder a stepping
 # The kit has one set of extraction rules, so the three corners' SPEF files hold the same extraction.
 # The SDC files stand alone: one a level, mode and corner, written by scripts/handoff_sdc.sh from a timing session
 # of the hand-off's own views that has read flow/sdc with the mode and stepping set.
-handoff: layout stepping-b stepping-c
-	for stepping in a b c; do \
-	    for level in sib_part sib_top; do \
-	        case $$level-$$stepping in \
-	            sib_part-a) build=$(PART_BUILD) ;; sib_top-a) build=$(TOP_BUILD) ;; \
-	            sib_part-b) build=$(PART_BUILD_B) ;; sib_top-b) build=$(TOP_BUILD_B) ;; \
-	            sib_part-c) build=$(PART_BUILD_C) ;; sib_top-c) build=$(TOP_BUILD_C) ;; \
-	        esac; \
-	        out=$(HANDOFF)/$$stepping; mkdir -p $$out; \
-	        cp $$build/6_final.gds $$out/$$level.gds; \
-	        cp $$build/6_final.v $$out/$$level.v; \
-	        for corner in slow typical fast; do cp $$build/6_final.spef $$out/$${level}_$$corner.spef; done; \
-	        cp $$build/$$level.lef $$build/$${level}_slow.lib $$build/$${level}_typical.lib $$build/$${level}_fast.lib $$out/; \
-	    done; \
+# make handoff writes the A and B steppings and needs no C stage; make handoff-c writes the C stepping.
+define copy_views
+	set -e; out=$(HANDOFF)/$(1); mkdir -p $$out; \
+	for level in sib_part sib_top; do \
+	    build=$(2); [ $$level = sib_top ] && build=$(3); \
+	    cp $$build/6_final.gds $$out/$$level.gds; \
+	    cp $$build/6_final.v $$out/$$level.v; \
+	    for corner in slow typical fast; do cp $$build/6_final.spef $$out/$${level}_$$corner.spef; done; \
+	    cp $$build/$$level.lef $$build/$${level}_slow.lib $$build/$${level}_typical.lib $$build/$${level}_fast.lib $$out/; \
 	done
-	HANDOFF_JOBS=$(THREADS) bash scripts/handoff_sdc.sh write $(HANDOFF)
+endef
+
+handoff: layout stepping-b
+	$(call copy_views,a,$(PART_BUILD),$(TOP_BUILD))
+	$(call copy_views,b,$(PART_BUILD_B),$(TOP_BUILD_B))
+	HANDOFF_STEPPINGS="a b" HANDOFF_JOBS=$(THREADS) bash scripts/handoff_sdc.sh write $(HANDOFF)
+
+handoff-c: stepping-c
+	$(call copy_views,c,$(PART_BUILD_C),$(TOP_BUILD_C))
+	HANDOFF_STEPPINGS=c HANDOFF_JOBS=$(THREADS) bash scripts/handoff_sdc.sh write $(HANDOFF)
 
 # The hand-off's SDC files read back at SS and FF against the sign-off's figures (after make signoff)
 handoff-check:
-	HANDOFF_JOBS=$(THREADS) bash scripts/handoff_sdc.sh check $(HANDOFF)
+	HANDOFF_STEPPINGS="a b" HANDOFF_JOBS=$(THREADS) bash scripts/handoff_sdc.sh check $(HANDOFF)
+
+handoff-check-c:
+	HANDOFF_STEPPINGS=c HANDOFF_JOBS=$(THREADS) bash scripts/handoff_sdc.sh check $(HANDOFF)
 
 picture: place
 	FLOW_THREADS=$(PART_THREADS) flow/run.sh sib_part $(PART_BUILD) picture
@@ -134,10 +141,14 @@ signoff:
 	PART_STAGES="$(PART_STAGES)" TOP_STAGES="$(TOP_STAGES)" PART_BUILD=$(PART_BUILD) TOP_BUILD=$(TOP_BUILD) \
 	    THREADS=$(THREADS) PART_THREADS=$(PART_THREADS) TOP_THREADS=$(TOP_THREADS) bash scripts/signoff.sh
 
-# Release bars: signoff run --release on both levels of every stepping, on the databases that make signoff built
+# Release bars: signoff run --release on the databases that make signoff built, partitions before tops;
+# make release judges the A and B steppings, make release-c the C stepping
 RELEASE_OUT ?= build/release
 release:
-	bash scripts/release.sh $(RELEASE_OUT) $(THREADS)
+	bash scripts/release.sh $(RELEASE_OUT) $(THREADS) "sib_part sib_part_eco" "sib_top sib_top_eco"
+
+release-c:
+	bash scripts/release.sh $(RELEASE_OUT) $(THREADS) sib_part_c sib_top_c
 
 # Continuous integration
 ci:

@@ -13,12 +13,16 @@ figures, and found no failing case for the scripted top clock tree, whose
 skew at FF and hold across the partition boundary are read from its first
 run. The G row comes from a review of a change to the partition's power grid
 by one reviewer who had no part in it, who read the grid script, the plan and
-the placed database before the change's first routed run. Each finding was
+the placed database before the change's first routed run. The C rows come
+from a review of stepping C by one reviewer who had no part in the change,
+who read the requirements, the plan's Stepping C section, the interface and
+plan documents and the RTL of the normalizer, register block and bridge. Each finding was
 fixed in the plan or the RTL, or is stated in the
 specification, and the last column names the
 test or run that covers it. Test names are testbench runs (``test=...``),
 Murphi models (``bridge``, ``bank``), simulations and sign-off or layout
-checks. Every test and run named here has run. The sign-off runs of both
+checks. Every test and run named in the R, S, M, T, A and G rows has run;
+the C rows say which of theirs have run. The sign-off runs of both
 levels in both steppings (r25, r28, r31 and r32, each repeated by
 ``make signoff`` from a fresh clone in r33 with equal databases, and by the
 release runs in r34) ended with SIGNOFF PASS: their ``ir`` check covers R12,
@@ -291,3 +295,63 @@ check, with its entries for the bridge and the reset crossings, covers S2.
        more than 1.2 um inside it. The extra pairs were dropped.
      - via count per strap on the regenerated grid; sign-off's ``ir`` check
        on the next routed partition (r20)
+   * - C1
+     - The register block sends only the 8-bit word address to the
+       normalizer, and all 256 values are reciprocal entries. A write of
+       0xFFFF to the new register at 0x038 arrives as table address 14, sets
+       R[14] in all four tables, and a 14-hit pixel with sum 14,000 then
+       reads 0.
+     - serious
+     - The request gains a select bit, ``table_nodata``, registered at every
+       stage and buffered like the other bits, and the tables' write enable
+       is blocked inside the normalizer's request register, so no gate stands
+       in front of the macro pins.
+     - ``test=nodata`` on the C RTL in CI (NODATA written and read back, then
+       R[14] read back, and a readout with pixels of every count): has run
+       and passes. Gate simulation of the C final netlist at the C sign-off:
+       has not run (no C layout)
+   * - C2
+     - Copying the whole fan-in cone of ``pix_data`` (the last multiplier
+       stage of four lanes, several hundred cells that the B stepping sized,
+       swapped and buffered, with sources up to 152 um away) puts unsized
+       synthesis cells on a top that closes at +5.4 ps setup, +3.0 ps hold
+       and 107.8 ps transition.
+     - serious
+     - The C RTL makes the change one term at each ``pix_data`` input. Only
+       those terms, the register and the select path are copied, and the B
+       stepping's repair rounds then run on the extraction.
+     - the C sign-off's slack and transition, and the ECO's cells added,
+       resized and moved: have not run (no C layout)
+   * - C3
+     - The ECO runs no scan swap, so the 16 register flops would be plain
+       flops outside every chain, and spare flops on no chain fail the check
+       that every flop is a scan flop on exactly one chain.
+     - serious
+     - The new flops are scan flops stitched into the nearest top chain.
+       Spare flops are scan flops with every input tied and the prefix
+       ``spare_``, which the scan check accepts with that reason.
+     - the scan shift through every chain of the C top, and the floorplan
+       check on both C databases: have not run (no C layout)
+   * - C4
+     - Both level SDC files stop on an unknown stepping and set 110 ps only
+       for B, and ``flow/run.sh`` hashes all of ``rtl/`` into synthesis and
+       the level SDC and every non-stage file of ``flow/scripts`` into every
+       later stage. Adding C to either would rebuild A and B from synthesis.
+     - serious
+     - C runs with ``SIB_STEPPING=B``, is told apart by its build folder and
+       configuration, and its RTL (``rtl_c/``) and scripts (the ``ceco``
+       stage's files) lie where no A or B key reads them.
+     - the stage keys of every A and B stage of both levels, computed with
+       ``flow/run.sh``'s key function on the release commit and after the
+       change, are equal (64 of 64); a ``make signoff`` that reads every A
+       and B stage up to date has not yet run end to end
+   * - C5
+     - The leaf nets nearest the pixel registers carry the normalizer's
+       clock, which is enabled only during a readout or reset, while a
+       register write is only taken outside a readout. Writing 0xFFFF while
+       idle would leave unvisited pixels at 0.
+     - moderate
+     - The new flops take the ungated ``clk_core`` leaf that clocks the
+       normalizer's request registers.
+     - ``test=nodata`` on the C RTL in CI: has run and passes. On the C
+       final netlist in gate simulation: has not run (no C layout)

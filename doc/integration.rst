@@ -28,6 +28,9 @@ sib_top     A         r31, on r25's views              SIGNOFF PASS
 sib_top     B         r32, on r28's views              SIGNOFF PASS
 ==========  ========  ===============================  =================
 
+The C stepping exists as RTL and its tests only (see C stepping): it has not
+been laid out, signed off or released, and has no row here.
+
 Worst slack at sign-off (functional mode; hold with 5 ps of uncertainty in
 the A stepping and 10 ps in the B stepping):
 
@@ -227,6 +230,28 @@ The added cells are repeaters on data nets for transition and hold; the
 resized ones are threshold-voltage swaps. No standard cell moved (limit 4%).
 Figures are from the sign-off of the B databases (r28, r32).
 
+C stepping
+----------
+
+The C stepping adds one register and keeps everything else of the B
+stepping, its 10 ps of hold uncertainty and 110 ps of data transition
+included. NODATA (0x038, bits [15:0], cleared by the core reset) is the value
+sent for a pixel with no hits, in place of 0. At its reset value the block
+behaves as the B stepping. Like a reciprocal table access, an access to
+NODATA waits while a readout runs, so the value is the same in every word of
+a readout.
+
+Its RTL is in ``rtl_c/`` (the register block, the normalizer and the top file
+that connects them; every other source is the released RTL), and it passes
+the system testbench, whose ``test=nodata`` run checks the register. It has
+not been laid out, signed off or released. The build holds it as an ECO on a
+copy of each level's B database before fill (the ``ceco`` stage of
+``flow/run.sh``, ``make stepping-c``), followed by the B stepping's repair
+rounds, fill and views, with spare cells at both levels for later metal-only
+fixes, and sign-off by ``signoff/sib_part_c.toml`` and
+``signoff/sib_top_c.toml``; none of these has run on the design, so no C
+figure, view or spare count is given here.
+
 Partition views
 ---------------
 
@@ -245,8 +270,10 @@ registers.
 Hand-off
 --------
 
-``make handoff`` collects the views of both levels and both steppings in
-``build/handoff/a`` and ``build/handoff/b`` (none of them is committed):
+``make handoff`` collects the views of both levels of the A and B steppings
+in ``build/handoff/a`` and ``build/handoff/b`` (none of them is committed);
+it needs no C stage. ``make handoff-c`` would collect the C stepping's in
+``build/handoff/c`` and has not run.
 
 ============  =======================================================
 View          Contents
@@ -260,18 +287,26 @@ netlist       Verilog of both levels after layout, scan stitched,
               with the physical-only cells (fill, taps, decaps)
 SPEF          both levels, one file for every corner, each a copy of
               the one extraction, since the kit has one set of rules
-SDC           ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc`` for each
-              level: stand-alone constraints in ps and fF
+SDC           ``LEVEL_MODE_CORNER.sdc`` for each level, mode
+              (func, shift) and corner (slow, typical, fast):
+              stand-alone constraints in ps and fF
 ============  =======================================================
 
-The SDC files stand alone. Each was written with ``write_sdc`` from a timing
-session of the hand-off's own netlist, extraction and Liberty (slow and fast
-corners loaded), after reading the level's constraints with the mode and
+The SDC files stand alone. Each is written with ``write_sdc`` from a timing
+session of the hand-off's own netlist, extraction and the Liberty of its
+corner alone, after reading the level's constraints with the mode and
 stepping set (``scripts/handoff_sdc.sh``). The constraints in ``flow/sdc``
 take the mode and stepping from the environment and count the port budgets
 from the register whose clock arrival lies nearest the mean; in the written
 files that is the clock pin of one named register, given as
-``-reference_pin``, and every value is a number. Three session settings are
+``-reference_pin``, and every value is a number. That register differs
+between corners, as it does in the sign-off's sessions, one a corner, hence
+one file a corner. Release 1.0's hand-off had one file a level and mode,
+written with the slow and fast corners loaded together; read back, it gave
+the sign-off's worst setup and hold within 0.5 ps at the top and on every
+register-to-register path, and five of the partition's port-path figures
+1.4 to 2.6 ps off (r34). The files a corner have not yet been written from
+the release databases or read back. Three session settings are
 not part of an SDC and are needed to time as sign-off does: on-chip
 variation analysis, recovery and removal checks, and clock gating checks.
 For the shift mode, the kit's clock gate Liberty gives the rising clock edge
@@ -291,14 +326,21 @@ Command                       What it builds
 ``make layout``               both levels of the A stepping to GDS and views
 ``make stepping-b``           the B stepping's ECO of both levels on copies
                               of the routed A databases
-``make handoff``              both steppings, then the hand-off views and
-                              the stand-alone SDC files
-``make signoff``              both steppings, ``signoff run`` on both levels
-                              of each, the own checks and flat timing
-``make release``              ``signoff run --release`` on the four
+``make handoff``              the A and B steppings, then their hand-off
+                              views and stand-alone SDC files
+``make signoff``              every stepping, ``signoff run`` on both levels
+                              of each, the own checks and flat timing; every
+                              A and B step ends before the first C step
+``make release``              ``signoff run --release`` on the four A and B
                               configurations
-``make handoff-check``        the SDC files read back at SS and FF against
-                              the sign-off's worst setup and hold
+``make handoff-check``        the A and B SDC files read back at SS and FF
+                              against the sign-off's worst setup and hold
+``make stepping-c``           the C stepping's ECO of both levels on copies
+                              of the B databases; has not run
+``make handoff-c``            the C stepping's hand-off; has not run
+``make release-c``            the release bars of the two C
+                              configurations; have not run
+``make handoff-check-c``      the C SDC files read back; has not run
 ============================  ==============================================
 
 Each stage is skipped while its inputs' content is unchanged, and the thread
@@ -306,8 +348,8 @@ counts are pinned, so a rebuild repeats the databases byte for byte (r33
 compared them with ``cmp``). On an empty build folder the partition's stages
 take about 4.4 hours (global and detailed route 3.5 of them), the top's about
 2.6 hours beside the partition's B stepping and sign-offs, and ``make
-signoff`` with both steppings' sign-offs, own checks and flat timing about 9 to
-10 hours in all (r33, estimated from its stage times, since it ran across
-several starts). The release bars take about 1.5 hours more: the partition's
+signoff`` with the A and B steppings' sign-offs, own checks and flat timing
+about 9 to 10 hours in all (r33, estimated from its stage times, since it ran
+across several starts); its C steps come on top and have not run. The release bars take about 1.5 hours more: the partition's
 two runs about 25 minutes side by side, the top's about 65 (r34).
 

@@ -1,12 +1,16 @@
 #!/usr/bin/env bash
-# Release bars: signoff run --release on both levels of the A, B and C steppings, on the databases that make signoff
-# built, three at a time within the machine's memory (about 11 GB a run). Each run writes its logs to OUT/NAME and
-# its lines to OUT/NAME.log; the step passes only with SIGNOFF PASS from every run.
+# Release bars: signoff run --release on the databases that make signoff built.
+#   scripts/release.sh OUT THREADS GROUP...
+# Each GROUP is a quoted list of configuration names run side by side (about 11 GB a run), and the groups run in
+# order, partitions before tops. Each run writes its logs to OUT/NAME and its lines to OUT/NAME.log; the step passes
+# only with SIGNOFF PASS from every run.
 set -u
 cd "$(dirname "$0")/.."
 
 out=${1:-build/release}
 threads=${2:-4}
+shift 2 || { echo "release: usage: release.sh OUT THREADS GROUP..."; exit 2; }
+[ $# -gt 0 ] || { echo "release: no configuration named"; exit 2; }
 mkdir -p "$out"
 
 release_run() {
@@ -18,11 +22,13 @@ release_run() {
     [ $status = 0 ] && tail -1 "$out/$name.log" | grep -q "^SIGNOFF PASS"
 }
 
-# Partitions, then tops
 failed=""
-for group in "sib_part sib_part_eco sib_part_c" "sib_top sib_top_eco sib_top_c"; do
+names=""
+for group in "$@"; do
     jobs=()
     for name in $group; do
+        names="$names $name"
+        rm -f "$out/$name.log" "$out/$name.time"
         release_run "$name" &
         jobs+=("$! $name")
     done
@@ -31,11 +37,13 @@ for group in "sib_part sib_part_eco sib_part_c" "sib_top sib_top_eco sib_top_c";
     done
 done
 
-for name in sib_part sib_part_eco sib_part_c sib_top sib_top_eco sib_top_c; do
-    echo "$name: $(tail -1 "$out/$name.log") ($(cut -d' ' -f2- "$out/$name.time" 2>/dev/null))"
+count=0
+for name in $names; do
+    count=$((count + 1))
+    echo "$name: $(tail -1 "$out/$name.log" 2>/dev/null) ($(cut -d' ' -f2- "$out/$name.time" 2>/dev/null))"
 done
 if [ -n "$failed" ]; then
     echo "release: not passed:$failed"
     exit 1
 fi
-echo "release: SIGNOFF PASS on all six"
+echo "release: SIGNOFF PASS on all $count:$names"

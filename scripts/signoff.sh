@@ -55,8 +55,10 @@ verdict() {
 # Layout of the partition, which every later step reads
 step layout_sib_part env FLOW_THREADS=$part_threads flow/run.sh sib_part "$part" $PART_STAGES
 
-# The top's layout beside the partition's B-stepping ECO (the post-route ECO on a copy of its routed database) and
-# its C stage (spares on a copy of the B database), then the partition's sign-offs, A and B side by side, then C
+# The A and B steppings come first, and every step of theirs ends before the C stepping's first, so that a C step
+# neither holds up nor decides an A or B result.
+# The top's layout beside the partition's B-stepping ECO (the post-route ECO on a copy of its routed database), then
+# the partition's A and B sign-offs side by side
 top_layout() {
     step layout_sib_top env FLOW_THREADS=$top_threads PART_BUILD="$(pwd)/$part" flow/run.sh sib_top "$top" $TOP_STAGES
     step power_sources cmp "$top/power_sources.toml" signoff/sib_top_power.toml
@@ -67,45 +69,25 @@ part_signoff_a() {
 part_signoff_b() {
     step signoff_sib_part_eco verdict signoff/sib_part_eco.toml -D part_views="$part" -D part_views_b="$part_b"
 }
-# A C build starts from the B stepping's routed database before fill, and its C stage counts from the B views' key.
-copy_stepping_c() {
-    mkdir -p "$2/stamps" && cp "$1/5_3_eco.odb" "$2/ceco_start.odb" && cp "$1/5_3_eco.spef" "$2/ceco_start.spef" \
-        && cp "$1/stamps/views.key" "$2/stamps/ceco_start.key"
-}
 part_stepping_b() {
     step copy_sib_part_b sh -c "mkdir -p $part_b/stamps && cp $part/5_2_route.odb $part/5_2_route.spef $part_b/ && cp $part/stamps/detail_route.key $part_b/stamps/"
     step eco_sib_part_b env FLOW_THREADS=$part_threads SIB_STEPPING=B flow/run.sh sib_part "$part_b" eco final views
-    step copy_sib_part_c copy_stepping_c "$part_b" "$part_c"
-    step stepping_c_sib_part env FLOW_THREADS=$part_threads SIB_STEPPING=B flow/run.sh sib_part "$part_c" \
-        ceco eco final views
     lane part_a part_signoff_a
     lane part_b part_signoff_b
     wait
-    step signoff_sib_part_c verdict signoff/sib_part_c.toml -D part_views="$part" -D part_views_b="$part_b" \
-        -D part_views_c="$part_c"
 }
 lane top_layout top_layout
 lane part_stepping_b part_stepping_b
 join_lanes
 
-# The top's B-stepping ECO (on the B partition's views), then its sign-off beside the top's C stage (on the C
-# partition's views) and the C sign-off, all beside the top's A-stepping sign-off
+# The top's B-stepping ECO (on the B partition's views) and its sign-off, beside the top's A-stepping sign-off
 top_signoff_b() {
     step signoff_sib_top_eco verdict signoff/sib_top_eco.toml -D top_build="$top" -D part_views_b="$part_b" -D top_build_b="$top_b"
-}
-top_stepping_c() {
-    step copy_sib_top_c copy_stepping_c "$top_b" "$top_c"
-    step stepping_c_sib_top env FLOW_THREADS=$top_threads SIB_STEPPING=B PART_BUILD="$(pwd)/$part_c" \
-        flow/run.sh sib_top "$top_c" ceco eco final views
-    step signoff_sib_top_c verdict signoff/sib_top_c.toml -D part_views_c="$part_c" -D top_build_b="$top_b" \
-        -D top_build_c="$top_c"
 }
 top_stepping_b() {
     step copy_sib_top_b sh -c "mkdir -p $top_b/stamps && cp $top/5_2_route.odb $top/5_2_route.spef $top_b/ && cp $top/stamps/detail_route.key $top_b/stamps/"
     step eco_sib_top_b env FLOW_THREADS=$top_threads SIB_STEPPING=B PART_BUILD="$(pwd)/$part_b" flow/run.sh sib_top "$top_b" eco final views
-    lane top_b top_signoff_b
-    lane top_c top_stepping_c
-    wait
+    top_signoff_b
 }
 top_signoff_a() {
     step signoff_sib_top verdict signoff/sib_top.toml -D part_views="$part" -D top_build="$top"
@@ -160,6 +142,45 @@ step scan_shift_sib_part_b env CHECK_OUT=$checks_b THREADS="$threads" sh scripts
 step scan_shift_sib_top_b env PART_BUILD="$(pwd)/$part_b" CHECK_OUT=$checks_b THREADS="$threads" \
     sh scripts/scan_shift.sh sib_top "$top_b/6_final.odb" "$part_b/6_final.odb"
 
+# Flat timing on the sign-off netlists and parasitics
+for mode in func shift; do
+    for corner in slow typical fast; do
+        step flat_${mode}_$corner env SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_PART=build/signoff/sib_part \
+            FLAT_TOP=build/signoff/sib_top FLAT_REPORT="$logs/flat_${mode}_$corner.rpt" \
+            sta -no_init -exit scripts/flat_timing.tcl
+        step flat_b_${mode}_$corner env SIB_STEPPING=B SIGNOFF_MODE=$mode FLAT_CORNER=$corner \
+            FLAT_PART=build/signoff/sib_part_eco FLAT_TOP=build/signoff/sib_top_eco \
+            FLAT_REPORT="$logs/flat_b_${mode}_$corner.rpt" sta -no_init -exit scripts/flat_timing.tcl
+    done
+done
+
+echo "$prefix: A and B steppings:$( [ -n "$failures" ] && echo " failed:$failures;") $passed passed, $failed failed"
+
+# The C stepping, after every A and B step: the partition's C stage (spares on a copy of its B database before
+# fill), then its sign-off beside the top's C stage (NODATA and spares on a copy of the top's B database, on the C
+# partition's views), then the top's C sign-off, its own checks and flat timing
+copy_stepping_c() {
+    mkdir -p "$2/stamps" && cp "$1/5_3_eco.odb" "$2/ceco_start.odb" && cp "$1/5_3_eco.spef" "$2/ceco_start.spef" \
+        && cp "$1/stamps/views.key" "$2/stamps/ceco_start.key"
+}
+part_signoff_c() {
+    step signoff_sib_part_c verdict signoff/sib_part_c.toml -D part_views="$part" -D part_views_b="$part_b" \
+        -D part_views_c="$part_c"
+}
+top_stepping_c() {
+    step copy_sib_top_c copy_stepping_c "$top_b" "$top_c"
+    step stepping_c_sib_top env FLOW_THREADS=$top_threads SIB_STEPPING=B PART_BUILD="$(pwd)/$part_c" \
+        flow/run.sh sib_top "$top_c" ceco eco final views
+}
+step copy_sib_part_c copy_stepping_c "$part_b" "$part_c"
+step stepping_c_sib_part env FLOW_THREADS=$part_threads SIB_STEPPING=B flow/run.sh sib_part "$part_c" \
+    ceco eco final views
+lane part_c part_signoff_c
+lane top_c top_stepping_c
+join_lanes
+step signoff_sib_top_c verdict signoff/sib_top_c.toml -D part_views_c="$part_c" -D top_build_b="$top_b" \
+    -D top_build_c="$top_c"
+
 # Own checks of the C stepping, which keeps the B stepping's values
 checks_c=build/checks_c
 for level in sib_part sib_top; do
@@ -187,15 +208,8 @@ step scan_shift_sib_part_c env CHECK_OUT=$checks_c THREADS="$threads" sh scripts
 step scan_shift_sib_top_c env PART_BUILD="$(pwd)/$part_c" CHECK_OUT=$checks_c THREADS="$threads" \
     sh scripts/scan_shift.sh sib_top "$top_c/6_final.odb" "$part_c/6_final.odb"
 
-# Flat timing on the sign-off netlists and parasitics
 for mode in func shift; do
     for corner in slow typical fast; do
-        step flat_${mode}_$corner env SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_PART=build/signoff/sib_part \
-            FLAT_TOP=build/signoff/sib_top FLAT_REPORT="$logs/flat_${mode}_$corner.rpt" \
-            sta -no_init -exit scripts/flat_timing.tcl
-        step flat_b_${mode}_$corner env SIB_STEPPING=B SIGNOFF_MODE=$mode FLAT_CORNER=$corner \
-            FLAT_PART=build/signoff/sib_part_eco FLAT_TOP=build/signoff/sib_top_eco \
-            FLAT_REPORT="$logs/flat_b_${mode}_$corner.rpt" sta -no_init -exit scripts/flat_timing.tcl
         step flat_c_${mode}_$corner env SIB_STEPPING=B SIGNOFF_MODE=$mode FLAT_CORNER=$corner \
             FLAT_PART=build/signoff/sib_part_c FLAT_TOP=build/signoff/sib_top_c \
             FLAT_REPORT="$logs/flat_c_${mode}_$corner.rpt" sta -no_init -exit scripts/flat_timing.tcl

@@ -24,6 +24,17 @@ documents, and changes no stage's key.
 | `sib_part_eco` | partition, B | SIGNOFF PASS, 30 checks incl. `frozen` | SIGNOFF PASS, 30 checks incl. `frozen` (mutants 29 of 30 and 20 of 20) |
 | `sib_top` | top, A | SIGNOFF PASS, 30 checks incl. `levels` | SIGNOFF PASS, 30 checks (mutants 29 of 30 and 18 of 20) |
 | `sib_top_eco` | top, B | SIGNOFF PASS, 31 checks incl. `frozen`, `levels` | SIGNOFF PASS, 31 checks (mutants 29 of 30 and 18 of 20) |
+| `sib_part_c` | partition, C | none: not laid out | none: not run |
+| `sib_top_c` | top, C | none: not laid out | none: not run |
+
+**Stepping C exists as RTL and its tests only.** It adds NODATA, a 16-bit register at 0x038 whose value is
+sent for a pixel with no hits (interface document, Registers), and spare cells at both levels. The C RTL in
+`rtl_c/` passes the system testbench in CI (12 of 12 runs, `test=nodata` among them, 892 of 892 lines and 257
+of 257 branches, mutants 29 of 30 and 18 of 20). Stepping C has not been laid out, signed off or released: its
+C stage (`ceco`), sign-offs, own checks and flat timing are in `make signoff`, after every A and B step, and
+none of them has run; its only layout trial was the top's ECO on a placed stand-in of the B top, unrouted.
+`signoff/pending` lists both C configurations. `make release` and `make handoff` judge and write A and B
+alone; `make release-c` and `make handoff-c` are C's and need its layout.
 
 `make release` runs the four release runs (`runs/r34_release.rst`). At a release only a level's own bench
 counts for mutants: the partition's is now `tb/sib_part_tb.sv`, whose `test=workload` run replays partition
@@ -32,12 +43,14 @@ which alone catches 29 of 30 mutants and 20 of 20 in control logic with 100% of 
 system testbench stays the partition's extra bench and the top's main bench. The own checks and flat
 timing of both steppings passed in r33 (`runs/r33/own_checks.txt`).
 
-`make handoff` writes the hand-off views of both levels and steppings to `build/handoff/a` and `b`
-(`runs/r34/handoff.txt` lists them; none is committed), with one stand-alone SDC a level and mode written by
-`scripts/handoff_sdc.sh` from a timing session of the hand-off's own views. Read back into fresh sessions,
-the SDC files give the sign-off's worst setup and hold at SS and FF within 0.5 ps at the top and on every
-register-to-register path; five partition figures on port paths differ by 1.4 to 2.6 ps (see What is open).
-`doc/integration.rst` gives what the chip team needs.
+`make handoff` writes the hand-off views of both levels of the A and B steppings to `build/handoff/a` and
+`b` (`runs/r34/handoff.txt` lists release 1.0's; none is committed), with stand-alone SDC files written by
+`scripts/handoff_sdc.sh` from timing sessions of the hand-off's own views. Release 1.0 had one SDC file a level
+and mode, written with slow and fast loaded together; read back into fresh sessions, they gave the sign-off's
+worst setup and hold at SS and FF within 0.5 ps at the top and on every register-to-register path, and five
+partition figures on port paths 1.4 to 2.6 ps off. `make handoff` now writes one file a level, mode and
+corner, each with its own corner loaded; these have not yet been written from the release databases or read
+back (see What is open). `doc/integration.rst` gives what the chip team needs.
 
 Both levels are routed on the outline of the freeze (partition 94.176 x 211.680 um, top 482.112 x 235.680
 um, 2.05 to 1).
@@ -117,11 +130,13 @@ sizes.
 
 ```
 rtl/        SystemVerilog: part/ (sib_part), top/ (sib_top), common/ (wrappers of macros, gates, synchronizers)
+rtl_c/      the C stepping's three top-level files, which replace those of rtl/top (designs/sib_top_c.json)
 models/     behavioural models of the three SRAM macros, with the ports of their LEF
-tb/         self-checking top-level testbench (eleven runs), the partition bench (ten runs), the four-state reset bench
+tb/         self-checking top-level testbench (eleven runs, twelve with SIB_STEPPING_C), the partition bench (ten
+            runs), the four-state reset bench
 model/      Python reference model and workload generator; murphi/ holds the protocol models
 tests/      cases/ holds the inputs the project writes; replay/ the generator of the partition's workload replay
-flow/       constraints by mode (sdc/), ORFS synthesis settings and our Tcl stages per level
+flow/       constraints by mode (sdc/), ORFS synthesis settings and our Tcl stages per level (ceco*: the C stage)
 scripts/    own checks (floorplan, SLVT share, hold buffers, clock slew, scan shift, four-state reset, flat timing),
             CI and sign-off steps
 signoff/    sign-off configuration and limits of each level, and the open items
@@ -141,10 +156,14 @@ numpy. `make model` also needs Debian's `rumur`, which its script installs.
 | `make place` | both levels through detailed placement, each stage skipped while its inputs are unchanged |
 | `make layout` | both levels to GDS and the views, through clock tree, routing, the post-route ECO and fill |
 | `make stepping-b` | the B stepping's post-route ECO on a copy of each level's routed A database (`SIB_STEPPING=B`) |
-| `make handoff` | both steppings, then GDS, LEF, Liberty and SPEF per corner, netlist and a stand-alone SDC a mode of both levels in `build/handoff/a` and `b` |
-| `make handoff-check` | the hand-off SDC files read back at SS and FF against the sign-off's worst setup and hold (after `make signoff`) |
-| `make signoff` | both steppings, `signoff run` on both levels of each, the own checks and flat timing; hours, outside CI. After the partition's layout its steps run in lanes side by side within the machine's memory: the top's layout beside the partition's B ECO and then the partition's two sign-offs, then the top's B ECO and its sign-off beside the top's A sign-off |
-| `make release` | `signoff run --release` on the four configurations, two at a time, on the databases that `make signoff` built |
+| `make stepping-c` | the C stepping's stage (`ceco`: NODATA at the top, spares at both levels) on a copy of each level's B database, then the B stepping's repair rounds, fill and views; has not run |
+| `make handoff` | the A and B steppings, then GDS, LEF, Liberty and SPEF per corner, netlist and a stand-alone SDC a level, mode and corner in `build/handoff/a` and `b`; needs no C stage |
+| `make handoff-c` | the same for the C stepping in `build/handoff/c`, after `make stepping-c`; has not run |
+| `make handoff-check`, `make handoff-check-c` | the hand-off SDC files of A and B, or of C, read back at SS and FF against the sign-off's worst setup and hold (after `make signoff`) |
+| `make signoff` | every level and stepping to GDS, `signoff run` on each, the own checks and flat timing; hours, outside CI. Every A and B step ends before the first C step, and a line `signoff: A and B steppings: ...` counts them. After the partition's layout the steps run in lanes side by side within the machine's memory: the top's layout beside the partition's B ECO and then its A and B sign-offs; the top's B ECO and B sign-off beside its A sign-off; the A and B own checks and flat timing; then the partition's C stage, its C sign-off beside the top's C stage, the top's C sign-off, and the C own checks and flat timing |
+| `make release` | `signoff run --release` on the four A and B configurations, two at a time, on the databases that `make signoff` built |
+| `make release-c` | the same on the two C configurations; has not run |
+| `scripts/picture_marked.sh` | a final layout's picture with an ECO's new cells and the spare cells marked |
 | `make part0-workload` | the partition bench's workload replay, from the system bench's workload run on the RTL |
 | `make model` | the Murphi models of the register bridge and of a bank pipeline |
 | `make check-model`, `make cases` | the reference model's self-check, and the test cases it writes |
@@ -156,6 +175,14 @@ Results live under `build/`, which may be a link to a cache folder. CI starts fr
 
 The items listed in `signoff/pending`, and these, in order:
 
+- Stepping C has not been laid out, signed off or released (rows `sib_part_c_not_run` and `sib_top_c_not_run`
+  in `signoff/pending`). Its C stage at both levels, its two sign-offs, twelve own checks and six flat-timing
+  steps are in `make signoff` and have never run; the top's ECO was tried only on a placed stand-in of the B
+  top (no routing, no sign-off). The C sign-offs need the A and B databases rebuilt first (below).
+- The build machine holds no layout database: the release databases were built on an earlier machine, whose
+  build cache is gone. `make signoff` rebuilds them from an empty build folder, each stage kept by its content
+  key (no A or B stage key has changed since the release), in about 9 to 10 hours, across working sessions;
+  the figures in this file come from the r33 and r34 runs and their committed excerpts.
 - `make signoff` from a fresh clone on an empty build folder (r33) ran across sessions, each stage kept by
   its key: the partition's stages alone take about 4.4 hours (global route 98 minutes, detailed route 115),
   more than a session keeps a run alive. The last start (e0df214) read every layout stage up to date and ran
@@ -175,8 +202,8 @@ The items listed in `signoff/pending`, and these, in order:
   `drc` and `lvs` judge the result.
 - The partition's global-route stage takes 91 to 98 minutes with hold repaired to 20 ps (r20, r33), and its
   detailed route 112 to 115 minutes on 12 threads.
-- The hand-off SDC read-back (`make handoff-check`, `runs/r34/handoff.txt`) fails its 1 ps bound on five of 32
-  partition figures, all on port paths: A stepping hold at FF +9.9 against +8.5 ps (func and shift), shift
+- The hand-off SDC read-back of release 1.0 (`make handoff-check`, `runs/r34/handoff.txt`, one file a level
+  and mode) failed its 1 ps bound on five of 32 partition figures, all on port paths: A stepping hold at FF +9.9 against +8.5 ps (func and shift), shift
   setup at SS +1,507.2 against +1,504.7 ps; B stepping setup at FF +246.4 against +245.0 ps and shift setup
   at FF +2,770.0 against +2,771.5 ps. The top's 16 figures are within 0.5 ps, and every
   register-to-register figure is equal. Cause: the port budgets count from the register nearest the mean
@@ -185,7 +212,9 @@ The items listed in `signoff/pending`, and these, in order:
   FF, the best of the partition's 5,323 register clock pins), and the clock path it shares with each endpoint moves the
   reconvergence credit too. With the sign-off's own FF register in the file, the FF figures were equal
   (+249.8 and +8.5 ps). Four of the five read more slack than sign-off (by 1.4 to 2.6 ps) and one less (by
-  1.5 ps), against port budgets of 523.6 ps and 5.5 ns.
+  1.5 ps), against port budgets of 523.6 ps and 5.5 ns. `make handoff` now writes one file a corner, each
+  from a session with that corner alone loaded, as sign-off times it; these files have not yet been written
+  from the release databases or read back, so the item stays open.
 - Cells against the plan's estimates: the partition has 59,309 placed cells (estimate about 23,000; 40,906
   logic cells at synthesis against the specification's ceiling of 46,000) and the top 41,661 (estimate about
   16,000). Every queue entry takes up to four hits a cycle and the normalizer's product is exact;

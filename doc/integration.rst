@@ -103,7 +103,8 @@ holds them all until ``cfg_ack`` rises. ``cfg_rdata`` is valid while
 block lowers ``cfg_ack``, and the next request may start once ``cfg_ack`` is
 seen low. With both domains out of reset, ``cfg_ack`` rises within 16
 ``clk_cfg`` cycles of the edge that captures ``cfg_req``, except that an
-access to the reciprocal tables waits while a readout runs.
+access to the reciprocal tables and, in the C stepping, an access to NODATA
+wait while a readout runs.
 
 Port budgets
 ------------
@@ -114,16 +115,16 @@ block, counted from the mean clock arrival at the port registers. The minimum
 delay outside is 0 on every port. Inputs are timed as driven by a
 ``BUFx2_ASAP7_75t_R``.
 
-===================  ==============  =============  ==============  ======
-Ports                Clock           Input delay    Output delay    Load
-                                                                    outside
-===================  ==============  =============  ==============  ======
-``lane_``            ``clk_core``    380 ps                         4 fF
-``pix_``             ``clk_core``                   430 ps          10 fF
-``ctl_``             ``clk_core``    380 ps         430 ps          10 fF
-``cfg_``             ``clk_cfg``     2.0 ns         2.0 ns          10 fF
-``scan_`` (shift)    ``clk_core``    3.0 ns         3.0 ns          10 fF
-===================  ==============  =============  ==============  ======
+==========================================  ============  ===========  ============  ============
+Ports                                       Clock         Input delay  Output delay  Load outside
+==========================================  ============  ===========  ============  ============
+``lane_``                                   ``clk_core``  380 ps                     4 fF
+``pix_``                                    ``clk_core``               430 ps        10 fF
+``ctl_``                                    ``clk_core``  380 ps       430 ps        10 fF
+``cfg_``                                    ``clk_cfg``   2.0 ns       2.0 ns        10 fF
+``scan_in[3]``, ``scan_out[3]`` (shift)     ``clk_cfg``   3.0 ns       3.0 ns        10 fF
+other ``scan_`` ports, ``scan_en`` (shift)  ``clk_core``  3.0 ns       3.0 ns        10 fF
+==========================================  ============  ===========  ============  ============
 
 ``scan_en`` is not registered and reaches the scan flops within 7 ns of the
 shift clock edge. The first word of a readout is loaded into the ``pix_``

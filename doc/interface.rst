@@ -33,8 +33,11 @@ Clock         Period               Serves
 ``clk_cfg``   4.0 ns (250 MHz)     register port
 ============  ===================  =========================================
 
-The two clocks are asynchronous to each other. Nothing is defined before the
-first reset, so both resets are asserted at power-up. In the functional mode
+The two clocks are asynchronous to each other. ``clk_cfg`` may be slower
+than 250 MHz, and each reset then lasts at least 8 ``clk_cfg`` cycles. Outside
+a reset either clock may stop while no register access is outstanding and no
+readout runs. Nothing is defined before the first reset, so both resets are
+asserted at power-up. In the functional mode
 ``test_mode`` and ``scan_en`` are 0. In the shift mode both clocks run at
 10 ns and ``test_mode`` is 1.
 
@@ -42,8 +45,10 @@ Each data input and output goes through a register at the boundary, with no
 logic between the pin and the flop. An input is therefore taken at the rising
 edge at which its port register captures it, and an output changes just after
 the edge that loads its register. Throughout this document "edge t" means a
-rising edge of ``clk_core`` and "cycle t" the cycle that follows it. Clocks,
-resets, ``scan_en`` and ``test_mode`` are not registered.
+rising edge of ``clk_core`` and "cycle t" the cycle that follows it. A
+number of cycles before or after a change of a ``cfg_`` or reset pin counts
+the ``clk_core`` edges between the change and the event. Clocks, resets,
+``scan_en`` and ``test_mode`` are not registered.
 
 Ports
 -----
@@ -284,6 +289,8 @@ these fates, checked in this order:
 1. If ``ctl_ready`` is low, it is discarded and counted in NOTREADY_DWELLS.
 2. If it is off the tile, it is discarded and counted in OFFTILE_DWELLS.
 3. If its bank's queue is full, it is dropped and counted in DROPPED_DWELLS.
+   Which dwells find their queue full depends on the banks' issue timing and
+   is not specified; the balance holds.
 4. If its pixel's count would pass 255, it is discarded and counted in
    SATURATED_DWELLS.
 5. Otherwise it is accumulated in its pixel.
@@ -633,11 +640,14 @@ both outcomes.
      - Exact results hold for dwells whose last sample was captured 16 or more
        cycles before ``cfg_req`` rises, and for dwells whose samples and
        positions were all captured 16 or more cycles after ``cfg_ack`` rises.
-       Between the two, either setting and either state of the delay line can
-       apply, and only the balance of the counters holds.
+       With N above 2 this holds from each lane's first unusable cycle after
+       the window, since the write's free edge sets where its next dwells
+       begin. Between the two, either setting and either state of the delay
+       line can apply, and only the balance of the counters holds.
    * - COUNTER_CLEAR while events happen
-     - An event within 128 cycles of the clear counts before or after it
-       (either).
+     - An event within 128 cycles of the clear (a dwell's event is the
+       capture of its last sample, a gap's the unusable cycle) counts before
+       or after it (either).
    * - Back-to-back register accesses
      - Each access is performed once, in the order the master issued them.
    * - A core reset during a readout
@@ -663,8 +673,9 @@ Core reset alone
   progress stops there, and the rest of its tile is lost.
 * The registers return to their reset values (NODATA to 0 in the C
   stepping), the counters to 0, and the bank queues are emptied. Open dwells are discarded without being counted.
-* The reciprocal tables keep their contents. A table write cut by the reset
-  may or may not have taken effect.
+* The reciprocal tables keep their contents. A table write not yet
+  acknowledged when ``rst_core_n`` fell takes effect, before or after the
+  reset.
 * When the core leaves reset, each bank writes zero to its 256 words.
   ``ctl_ready`` rises when that is done, between 256 and 300 cycles after
   ``rst_core_n`` rises. Until then dwells are counted as not ready and
@@ -696,7 +707,9 @@ Register port reset alone
   registers and counters.
 * A request that is high while ``rst_cfg_n`` is low, or raised in the first
   cycle after it rises, is taken when the cfg side leaves reset, as if raised
-  then, and completes like any other.
+  then, and completes like any other. Its ``cfg_ack`` rises within 20
+  ``clk_cfg`` cycles after ``rst_cfg_n`` rises, apart from the wait of a table
+  or NODATA access during a readout.
 
 Both resets
 ~~~~~~~~~~~
@@ -761,4 +774,5 @@ Test mode
 inactive and turns the clock gates on, so that the scan chains shift through
 all flops. ``scan_en`` goes to the scan flops without a register. The 20
 chains are numbered as in the port table, and they are stitched in the layout
-flow.
+flow. After the shift mode both resets must be applied and the reciprocal
+tables written again, because shifting can write them.

@@ -284,8 +284,10 @@ slot or read request is sent before that, because the top discards dwells
 (counted as not ready) and ignores readout starts while ``ctl_ready`` is low.
 The top ANDs the four ``ready`` outputs one register per channel along the
 south strip, so ``ctl_ready`` rises four cycles later than a single AND would
-give. In simulation it rises 264 cycles after ``rst_core_n``, inside the
-interface document's window of 256 to 300 cycles.
+give. In simulation it rises 268 cycles after ``rst_core_n``, counted as the
+interface document counts (the ``clk_core`` edges from the rise of the pin to
+the edge that loads ``ctl_ready`` with 1), inside its window of 256 to 300
+cycles.
 
 **Status.** ``drop_count``, ``saturate_count`` and ``ready`` are registered at
 the partition edge. ``drop_count`` needs 5 bits for up to 16 dwells, four
@@ -547,8 +549,11 @@ queue and slot rules as the RTL. The workload is 40,000 cycles of four
 beamlets on one Lissajous path. The x period is 533 cycles and the y period
 3,911 cycles, so the peak speed is 0.75 pixel a cycle. Each beamlet is a
 quarter of the x period and three tenths of the y period ahead of the one
-before. The sweep turns 0.04 pixel inside the tile edges, so every dwell lands
-in the tile and loads the banks. The registers are set as follows.
+before. Beamlet i is at x = 64 + 63.96 sin(2πt/533 + πi/2 + 0.3) and
+y = 64 + 63.96 sin(2πt/3911 + 0.6πi + 1.1) pixels in input cycle t, and its
+position is the origin plus floor(16x) and floor(16y). The samples do not
+affect drops. The sweep turns 0.04 pixel inside the tile edges, so every dwell
+lands in the tile and loads the banks. The registers are set as follows.
 
 =================  ===============  =======================================
 Register           Value            Meaning

@@ -215,6 +215,14 @@ The items listed in `signoff/pending`, and these, in order:
   1.5 ps), against port budgets of 523.6 ps and 5.5 ns. `make handoff` now writes one file a corner, each
   from a session with that corner alone loaded, as sign-off times it; these files have not yet been written
   from the release databases or read back, so the item stays open.
+- Two weaknesses of the system bench, found by measuring the specification's register-port claims in a
+  scratch copy of it (nothing committed; the interface document's words rest on those measurements): its
+  `reset_cfg` run bounds the acknowledge of a request held through `rst_cfg_n` at 24 `clk_cfg` cycles after
+  the pin, looser than the interface's 20, so a design at 21 to 24 would pass (the released RTL took 6 or 7
+  in 2,500 scratch trials at 2.5 to 16 ns); and its reset sweeps step in nanoseconds, so with `clk_cfg`
+  slower than 250 MHz (allowed, with 8-cycle resets) they reach only the first two or three `clk_cfg` cycles
+  of a transfer at 12 and 16 ns. All eleven runs passed at 5, 8, 12 and 16 ns in that copy, and 268 cycles
+  from `rst_core_n` to `ctl_ready` held in every core reset.
 - Cells against the plan's estimates: the partition has 59,309 placed cells (estimate about 23,000; 40,906
   logic cells at synthesis against the specification's ceiling of 46,000) and the top 41,661 (estimate about
   16,000). Every queue entry takes up to four hits a cycle and the normalizer's product is exact;

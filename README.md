@@ -178,7 +178,10 @@ The items listed in `signoff/pending`, and these, in order:
 - Stepping C has not been laid out, signed off or released (rows `sib_part_c_not_run` and `sib_top_c_not_run`
   in `signoff/pending`). Its C stage at both levels, its two sign-offs, twelve own checks and six flat-timing
   steps are in `make signoff` and have never run; the top's ECO was tried only on a placed stand-in of the B
-  top (no routing, no sign-off). The C sign-offs need the A and B databases rebuilt first (below).
+  top (no routing, no sign-off). The C sign-offs need the A and B databases rebuilt first (below). No
+  `signoff run --release` has run since the two C rows entered `signoff/pending`: their keys are the
+  project's own and name no configuration, and the next A and B release run shows whether the release bars
+  pass beside them.
 - The build machine holds no layout database: the release databases were built on an earlier machine, whose
   build cache is gone. `make signoff` rebuilds them from an empty build folder, each stage kept by its content
   key (no A or B stage key has changed since the release), in about 9 to 10 hours, across working sessions;

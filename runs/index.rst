@@ -414,10 +414,10 @@ count. Area is standard-cell area at the stage reached.
    * - r35
      - rebuild on a new machine from an empty build folder, clones of 49062bb then e73c84d; stage keys of A and B at 4137413 and e73c84d (``scripts/stage_keys.sh``)
      - sib_part
-     - clock tree (global route running at the record); nine stages built at 49062bb read up to date at e73c84d; 64 of 64 keys equal
-     - not run
-     - not run
-     - not run
+     - global route (detailed route cut off); nine stages built at 49062bb read up to date at e73c84d; 64 of 64 keys equal
+     - -0.9
+     - -0.0015
+     - +18.8
      - not run
      - not run
      - not run

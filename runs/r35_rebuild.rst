@@ -29,9 +29,12 @@ abstract (3 views)  105 s        38 s
 cts                 2,801 s      1,665 s
 ==================  ===========  =============
 
-The partition's global route began at 22:52:55; where the run stood when the
-session ended is in ``runs/r35/state_at_stop.txt``. Nothing of this run has
-been signed off or compared with r33's databases yet.
+The partition's global route began at 22:52:55 and took 9,305 s (r33: 5,879
+s), ending at -0.9 ps setup (TNS -1.5 ps) and +18.8 ps hold on global-route
+parasitics (``runs/r35/state_at_stop.txt``); no figure of r33's global route
+was kept to compare it with. Detailed routing began at 01:28 and was still
+running at the record; the end of the session stops it. Nothing of this run
+has been signed off or compared with r33's databases.
 
 Stage keys
 ----------

@@ -76,7 +76,7 @@ check, with its entries for the bridge and the reset crossings, covers S2.
        are only queue overflows. The turning points were first moved off the
        tile, and S4 replaced that by keeping every dwell in the tile.
      - reference model hit histogram, ``test=saturate`` with more than 255
-       hits on one pixel
+       hits on a pixel of each partition
    * - R5
      - The register port had a one-cycle ``cfg_ack``. Behind registered pins
        the bridge still saw ``cfg_req`` high one cycle later and ran the

@@ -1195,6 +1195,12 @@ readout_latency_cycles      12        14
 readout_gap_cycles          0         0
 ==========================  ========  =====
 
+``test=saturate`` first sends 300 or 600 dwells to each of five pixels, at
+least one in each partition, so that every partition discards dwells at the
+count limit. The tile is read out, and SATURATED_DWELLS must have grown by the
+dwells sent less the counts that the five pixels hold, which checks each
+partition's term of the saturation total along the south strip.
+
 ``test=queue`` drives four new words into one bank at once and then merges
 every lane into pixels of the entries still waiting, for 20 rounds in each of
 the 16 banks, so that each slot's merge meets every queue position. It then

@@ -2572,9 +2572,11 @@ module sib_tb;
   endtask
 
   task automatic test_saturate();
-    int pixel [3];
-    int unit [3];
-    int hits [3];
+    int pixel [5];
+    int unit [5];
+    int hits [5];
+    int partition [5];
+    int restart [3];
     int got;
     int count;
     int accumulated;
@@ -2587,13 +2589,22 @@ module sib_tb;
     table_mean(0, 8);
 
     // 300 cycles of one dwell a cycle on pixel A from lane 0, on pixel B from
-    // lanes 1 and 2 merged, and on pixel C beside A from lane 3.  The bank
-    // queue groups the hits, so the count limit leaves a count between 224
-    // and 255 and the balance with SATURATED_DWELLS.  Each lane's dwells have
-    // one value, so the raw table shows each count as sum / value.
-    pixel = '{20 * TILE + 10, 90 * TILE + 77, 20 * TILE + 11};
-    unit = '{3, 2, 5};
-    hits = '{300, 600, 300};
+    // lanes 1 and 2 merged, and on pixel C beside A from lane 3; then 150
+    // cycles on pixel D from lanes 0 and 1 merged and on pixel E from lanes 2
+    // and 3 merged.  A and C lie in partition 2, B in partition 0, D in
+    // partition 1 and E in partition 3, so every partition's saturation count
+    // reaches SATURATED_DWELLS through the status channel.  The bank queue
+    // groups the hits, so the count limit leaves a count between 224 and 255
+    // and the balance with SATURATED_DWELLS.  Each pixel's dwells have one
+    // value, so the raw table shows each count as sum / value.
+    pixel = '{20 * TILE + 10, 90 * TILE + 77, 20 * TILE + 11, 60 * TILE + 50, 105 * TILE + 118};
+    unit = '{3, 2, 5, 2, 4};
+    hits = '{300, 600, 300, 300, 300};
+    partition = '{2, 0, 2, 1, 3};
+    for (int index = 0; index < 5; index++)
+      if (partition_of(pixel[index] % TILE, pixel[index] / TILE) != partition[index])
+        fail($sformatf("count limit: pixel (%0d, %0d) is not in partition %0d", pixel[index] % TILE, pixel[index] / TILE,
+                       partition[index]));
     pattern_pixel = '{pixel[0], pixel[1], pixel[1], pixel[2]};
     pattern_offset = '{default: 0};
     pattern_lane_first = '{1, 1, 1, 2};
@@ -2604,7 +2615,12 @@ module sib_tb;
     model_skip = 1;
     samples(SAMPLES_LANE);
     lanes_run(LANES_FIXED, 300);
+    pattern_pixel = '{pixel[3], pixel[3], pixel[4], pixel[4]};
+    pattern_lane_first = '{1, 1, 2, 2};
+    pattern_lane_second = '{1, 1, 2, 2};
+    lanes_run(LANES_FIXED, 150);
     samples(SAMPLES_RANDOM);
+    pattern_pixel = '{pixel[0], pixel[1], pixel[1], pixel[2]};
     settle();
     model_advance(core_cycle);
     model_skip = 0;
@@ -2612,7 +2628,7 @@ module sib_tb;
     readout_only();
     slot = last_slot();
     accumulated = 0;
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 5; index++) begin
       got = tile_pixel(slot, pixel[index]);
       count = got / unit[index];
       accumulated += count;
@@ -2620,25 +2636,27 @@ module sib_tb;
         fail($sformatf("pixel (%0d, %0d) after %0d dwells reads %0d, not %0d times a count from 224 to 255",
                        pixel[index] % TILE, pixel[index] / TILE, hits[index], got, unit[index]));
     end
-    if (int'(counts_after[DWELLS] - counts_before[DWELLS]) != 1200)
-      fail($sformatf("DWELLS grew by %0d for 1200 dwells", counts_after[DWELLS] - counts_before[DWELLS]));
+    if (int'(counts_after[DWELLS] - counts_before[DWELLS]) != 1800)
+      fail($sformatf("DWELLS grew by %0d for 1800 dwells", counts_after[DWELLS] - counts_before[DWELLS]));
     if (counts_after[DROPPED] != counts_before[DROPPED])
-      fail("dwells on three pixels were dropped");
-    if (int'(counts_after[SATURATED] - counts_before[SATURATED]) + accumulated != 1200)
-      fail($sformatf("SATURATED_DWELLS grew by %0d with %0d dwells in the tile, of 1200", counts_after[SATURATED] - counts_before[SATURATED], accumulated));
+      fail("dwells on five pixels were dropped");
+    if (int'(counts_after[SATURATED] - counts_before[SATURATED]) + accumulated != 1800)
+      fail($sformatf("SATURATED_DWELLS grew by %0d with %0d dwells in the tile, of 1800", counts_after[SATURATED] - counts_before[SATURATED], accumulated));
     for (int index = 0; index < PIXELS; index++)
-      if (index != pixel[0] && index != pixel[1] && index != pixel[2] && tile_pixel(slot, index) != 0)
+      if (!(index inside {pixel[0], pixel[1], pixel[2], pixel[3], pixel[4]}) && tile_pixel(slot, index) != 0)
         fail($sformatf("pixel (%0d, %0d) is %0d", index % TILE, index / TILE, tile_pixel(slot, index)));
     step_done("count limit");
 
-    // After the readout the counts start from zero: no dwell saturates
+    // After the readout the counts start from zero: no dwell saturates.  The
+    // lanes are back on pixels A, B and C, which the next steps avoid.
     counter_clear();
     samples(SAMPLES_RANDOM);
     lanes_run(LANES_FIXED, 5);
     check_counters("dwells after the readout cleared the pixels");
+    restart = '{pixel[0], pixel[1], pixel[2]};
     step_done("counts restart after a readout");
 
-    normalizer_rounding(pixel);
+    normalizer_rounding(restart);
     queue_groups();
     normalizer_clamp();
   endtask

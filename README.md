@@ -30,7 +30,7 @@ documents, and changes no stage's key.
 **Stepping C exists as RTL and its tests only.** It adds NODATA, a 16-bit register at 0x038 whose value is
 sent for a pixel with no hits (interface document, Registers), and spare cells at both levels. The C RTL in
 `rtl_c/` passes the system testbench in CI (12 of 12 runs, `test=nodata` among them, 892 of 892 lines and 257
-of 257 branches, mutants 29 of 30 and 18 of 20). Stepping C has not been laid out, signed off or released: its
+of 257 branches, mutants 29 of 30 and 18 of 20; CI dry run at 7de922c). Stepping C has not been laid out, signed off or released: its
 C stage (`ceco`), sign-offs, own checks and flat timing are in `make signoff`, after every A and B step, and
 none of them has run; its only layout trial was the top's ECO on a placed stand-in of the B top, unrouted.
 `signoff/pending` lists both C configurations. `make release` and `make handoff` judge and write A and B
@@ -226,6 +226,16 @@ The items listed in `signoff/pending`, and these, in order:
   slower than 250 MHz (allowed, with 8-cycle resets) they reach only the first two or three `clk_cfg` cycles
   of a transfer at 12 and 16 ns. All eleven runs passed at 5, 8, 12 and 16 ns in that copy, and 268 cycles
   from `rst_core_n` to `ctl_ready` held in every core reset.
+- The system bench's twelve runs on the C RTL took 43.3 s together in the CI dry run at 7de922c, where the
+  three function checks and the partition's placement ran side by side; sign-off notes that over 40 s
+  slows gate simulation and mutants (a note, not a failure). Run alone on the same commit they took 36.7 s
+  (38.8 s at 0213380, before `test=saturate` sent 300 more dwells to two more pixels); the released RTL's
+  eleven runs took 36.1 s in that CI run.
+- In the same CI dry run the partition's mutants were 28 of 30 with both benches: mutant 16 (bit 7 of a
+  slot adder's base in `sib_bank_queue`, stuck at 0), which both benches pass, stayed a survivor because
+  sign-off's set-aside analysis did not finish on the loaded machine. Run alone at 0213380 and at 7de922c,
+  sign-off set it aside and redrew (29 of 30, the one survivor bit 4 of the partial drop count). The bar
+  is 26.
 - Cells against the plan's estimates: the partition has 59,309 placed cells (estimate about 23,000; 40,906
   logic cells at synthesis against the specification's ceiling of 46,000) and the top 41,661 (estimate about
   16,000). Every queue entry takes up to four hits a cycle and the normalizer's product is exact;
